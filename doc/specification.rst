@@ -1,0 +1,423 @@
+Di-muon selector: specification
+===============================
+
+The di-muon selector sits between the global muon sorter and the decision
+logic of the Level-1 muon trigger. Every bunch crossing (25 cycles of the
+1.0 GHz core clock) it receives 24 muon candidates, forms all 276 pairs,
+computes each pair's invariant mass squared and isolation, and reports the
+best pairs in four programmable mass windows. It is built in ASAP7 as one
+hardened tile, ``dms_tile``, placed twelve times under a control top,
+``dms_top``. The requirements of the customer are the higher document and win
+wherever this one disagrees with them.
+
+The ports and registers, and every outcome that software or the neighbouring
+logic can see, are given in the interface description (``doc/interface.rst``).
+This document gives the function, the timing, the structure and the derived
+sizes.
+
+Names
+-----
+
+===================  =====================================================
+item                 name
+===================  =====================================================
+levels               ``dms_top`` (block), ``dms_tile`` (hardened, 12 copies)
+clocks (SDC)         ``clk`` (core, port ``clk``), ``aclk`` (AXI, generated
+                     at the output of the divider's clock gate)
+modes                ``func``, ``shift``
+top port groups      ``cand*`` candidates, ``res_*`` results, ``s_axi_*``
+                     AXI4-Lite
+sizing parameter     ``PAIRS_KEPT`` in ``dms_pkg``, planned 4, allowed 3 to 6,
+                     never overridden at an instance
+===================  =====================================================
+
+In what follows K stands for ``PAIRS_KEPT``.
+
+Candidates
+----------
+
+A bunch crossing brings two streams of twelve 48-bit words each, in parallel
+on ``cand0_data`` and ``cand1_data``, on twelve consecutive cycles. The first
+cycle is marked by ``cand_first``. Candidate index n (0 to 23) is stream 0
+word n for n < 12, and stream 1 word n - 12 otherwise.
+
+======  =========  ==================================================
+bits    field      meaning
+======  =========  ==================================================
+8:0     pt         transverse momentum, unsigned, 0.5 GeV a step
+17:9    eta        pseudorapidity, two's complement, 0.010875 a step
+27:18   phi        azimuth, unsigned, 2π/576 a step, 0 to 575 legal
+28      charge     0 positive, 1 negative
+32:29   quality    unsigned
+40:33   iso        isolation sum, unsigned
+46:41   deposit    own deposit, unsigned
+47      valid      the word holds a candidate
+======  =========  ==================================================
+
+A candidate takes part in pairs only when it is valid, its phi is below 576,
+and its quality is at least ``QUALITY_MIN``. A valid candidate with phi of 576
+or more is out of range. It is counted in ``PHI_ERRORS`` and treated as
+invalid (the top clears its valid bit before the chain).
+
+Pairs
+-----
+
+Pair (a, b) with a < b is formed for every two candidates of one crossing,
+276 in all. Candidate a is the anchor and b the partner. The pair is valid
+when both candidates take part.
+
+Differences::
+
+    deta = | eta_a - eta_b |                        0 to 511
+    dphi = | phi_a - phi_b |                        0 to 575
+    fphi = dphi > 288 ? 576 - dphi : dphi           0 to 288
+
+Tables, each with 10 fractional bits and rounded to nearest::
+
+    COSH[d] = round(1024 * cosh(d * 0.010875))      d = 0 .. 511, 18 bits unsigned
+    COS[f]  = round(1024 * cos(f * 2 * pi / 576))   f = 0 .. 288, 12 bits signed
+
+COSH runs from 1024 to 132,399 and COS from -1024 to 1024. Both are written
+by ``scripts/gen_tables.tcl`` into ``rtl/dms_tables_pkg.sv``.
+
+Mass squared, in steps of 0.25 GeV²::
+
+    m2 = min( (pt_a * pt_b * (COSH[deta] - COS[fphi])) >> 9 , 2^24 - 1 )
+
+The difference COSH - COS is never negative and fits 18 bits, so the product
+fits 36 bits before the shift. The shift truncates.
+
+Cone and isolation::
+
+    dist   = deta^2 + fphi^2                        19 bits, 0 to 344,065
+    inside = dist <= CONE_R2
+    iso_a' = inside ? max(iso_a - deposit_b, 0) : iso_a
+    iso_b' = inside ? max(iso_b - deposit_a, 0) : iso_b
+    isolated = iso_a' <= ISO_CUT and iso_b' <= ISO_CUT
+
+Windows. Window w (0 to 3) accepts a pair when all of these hold::
+
+    valid pair, isolated
+    WIN_CTRL[w].ENABLE = 1
+    WIN_LOW[w] <= m2 <= WIN_HIGH[w]          (both bounds inclusive, 24 bits)
+    WIN_CTRL[w].OPPOSITE = 0, or charge_a != charge_b
+
+One pair can be accepted by several windows.
+
+Ranking. Each window keeps its best K accepted pairs. Pairs are ranked by the
+sum pt_a + pt_b, the larger first. On equal sums the pair with the lower index
+comes first, comparing the anchor index and then the partner index. As a
+20-bit key, larger is better::
+
+    key = { pt_a + pt_b (10 bits), ~a (5 bits), ~b (5 bits) }
+
+Since (a, b) is unique within a crossing, the order is total.
+
+Pair word (36 bits):
+
+======  ===========  ===============================================
+bits    field        meaning
+======  ===========  ===============================================
+35      valid        a pair is held; an empty slot is all zeros
+34:25   pt_sum       pt_a + pt_b, 0.5 GeV a step
+24:20   anchor       index a
+19:15   partner      index b
+14:11   exponent     e = max(bit length of m2 - 11, 0), 0 to 13
+10:0    mantissa     m2 >> e, truncated
+======  ===========  ===============================================
+
+For m2 below 2048 the exponent is 0 and the mantissa is m2 itself. Above
+that the mantissa's top bit is set, so m2 lies in [mantissa·2^e,
+(mantissa + 1)·2^e).
+
+Results
+-------
+
+For every accepted crossing the top sends 4·K pair words on consecutive
+cycles with ``res_valid`` high: window 0 best first, then the rest of window
+0, then windows 1, 2 and 3. ``res_first`` marks the first word and
+``res_last`` the last. ``res_window[w]`` is valid on the ``res_last`` cycle
+and is 1 when window w's best word is valid. ``res_data`` and ``res_window``
+are zero on every other cycle on which they are not valid.
+
+Latency is counted in rising edges of ``clk``, from the edge that samples
+``cand_first`` to the edge that first samples ``res_first`` high. It is 61
+cycles for every crossing, against the limit of 64.
+
+===================================================  ======
+step                                                 cycles
+===================================================  ======
+input register, buffer, chain head, tile 0 input     4
+chain to tile 11 (2 a tile), candidate 23 reached    22 + 23
+lane pipeline from the tile input to the final list  9
+merge into tile 11 output, top return and output     3
+total                                                61
+===================================================  ======
+
+Framing
+-------
+
+Crossings must start at least 25 cycles apart. A ``cand_first`` sampled fewer
+than 25 cycles after the last accepted one is ignored: it is counted in
+``FRAMING_ERRORS``, the crossing in progress goes on unchanged, and no result
+is sent for it. The first ``cand_first`` after a core reset is always
+accepted. Candidate words are read only on the twelve cycles that start at an
+accepted ``cand_first``. ``EVENT_COUNT`` counts accepted crossings.
+
+Structure
+---------
+
+The top registers both streams, writes them into a 24-entry flop buffer and
+reads one word per cycle, in index order, into the head of the tile chain.
+The chain thus carries candidate n exactly n cycles after candidate 0.
+
+Tiles are numbered 0 to 11 in chain order. Every chain word goes from a
+tile's input register to its output register and into the next tile's input
+register in exactly two cycles:
+
+===========  ====  =============================================
+chain word   bits  meaning
+===========  ====  =============================================
+cand         48    candidate, index order
+first        1     with candidate 0
+pair         36    pair words of the crossing, window by window
+cfg          8     configuration byte
+cfg_valid    1     cfg holds a byte
+cfg_apply    1     with candidate 0 of the crossing that switches
+===========  ====  =============================================
+
+Let t = 0 be the cycle in which candidate 0 of a crossing is in tile k's input
+register. Candidate n is there at t = n.
+
+Lanes. Tile k holds two pair lanes, for anchors 2k and 2k+1 (``tile_index``
+gives k). Lane a captures candidate a at t = a and pairs it with every later
+candidate n as it passes, at t = n, one pair a cycle. Lane 2k sees 23 - 2k
+pairs. The anchor's fields travel down the lane with each pair, because an
+early tile captures the next crossing's anchor before the last pair of the
+current one has left the lane.
+
+=====  ============================================================
+stage  work
+=====  ============================================================
+0      the tile's input register
+1      deta, dphi and its fold, nothing else
+2, 3   COSH and COS lookups, pt_a·pt_b, dist
+4      COSH - COS
+5, 6   the 18 × 18 product
+7      shift and saturation, cone, isolation and cut
+8      window compares, key, the two lanes' pairs ordered by key
+9      two-pair insert into the four window lists
+=====  ============================================================
+
+A pair formed at t = n is in its window lists at the end of t = n + 9.
+
+Window lists. Each of the four windows holds K entries, sorted by key. In one
+cycle both lanes' pairs can be inserted. Since the two pairs are ordered in
+stage 8, the insert is a parallel compare of each new pair against every held
+entry and a select of one of five sources for each slot. The last pair of a
+crossing (lane 2k+1 with candidate 23) is inserted at t = 32, so the lists
+are final at the end of t = 32. At that edge they are copied into a merge bank
+and cleared, because the next crossing's first pairs are inserted from t = 35
+in tile 0.
+
+Merge. Pair word j (0 to 4K - 1) of a crossing is in tile k's input register
+at t = 32 + j, and belongs to window j / K. The tile outputs the best K of
+the incoming K words and its own K entries for that window, in key order:
+each cycle it sends the larger of the incoming word and the head of its
+bank, and when the bank's head wins, the incoming word is inserted into the
+rest of the bank. The output register holds word j at t = 33 + j, and the
+next tile's input register at t = 32 + j of its own time. The top feeds tile
+0 an all-zero pair stream and takes the result from tile 11.
+
+Clock gates. A lane's data registers sit behind a clock gate that is open
+while a pair is in flight, while the anchor is captured, and always while the
+core reset is asserted. The lane's valid flags stay on the free clock.
+
+Configuration
+-------------
+
+The settings (the registers ``WIN_LOW``, ``WIN_HIGH``, ``WIN_CTRL``,
+``ISO_CUT``, ``CONE_R2`` and ``QUALITY_MIN``) reach the tiles as an image of
+33 bytes on the configuration chain, one byte a cycle, byte 0 first:
+
+==========  ===================================================
+bytes       content
+==========  ===================================================
+7w + 0..2   ``WIN_LOW[w]``, least significant byte first
+7w + 3..5   ``WIN_HIGH[w]``, least significant byte first
+7w + 6      bit 0 ENABLE, bit 1 OPPOSITE of ``WIN_CTRL[w]``
+28          ``ISO_CUT``
+29..31      ``CONE_R2``, least significant byte first
+32          ``QUALITY_MIN`` in bits 3:0
+==========  ===================================================
+
+A push goes as follows:
+
+1. The top takes a snapshot of the settings registers when the push starts.
+2. It sends the 33 bytes of the snapshot on the chain with ``cfg_valid``.
+   Each tile shifts every byte that passes into its staging register, so
+   after the image has passed, the staging register holds it.
+3. It marks candidate 0 of the first crossing that enters the chain after
+   the last byte with ``cfg_apply``.
+4. At that crossing every tile switches to its staged image. Each lane stage
+   switches as candidate 0 of that crossing passes it, so every pair and
+   every anchor of the marked crossing is judged with the new image, and
+   every one of the crossing before with the old image.
+5. A following push starts no earlier than 10 cycles (L + 1) after the
+   marked candidate has left the top, so no tile's staged image is
+   overwritten before it is applied.
+6. Tile 11's cfg output returns to the top, which compares each byte with
+   the snapshot. A push with any differing byte adds one to ``ECHO_ERRORS``.
+
+A push is started by software (``CTRL.PUSH``) and automatically after each
+reset (see below). Requests that arrive while a push is running or waiting
+for its apply are merged into one push, which starts after the running one
+is finished. ``STATUS.PUSH_BUSY`` is 1 from a request until its apply has
+been sent and the 10-cycle guard has run out.
+
+Until the first apply after a core reset, the tiles use the disabled
+settings: every window is disabled, so every result word is zero.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz. ``aclk`` is made by a clock gate that passes every
+second ``clk`` pulse, so it runs at 500 MHz, high for the first half of each
+``clk`` cycle in which it is enabled. It is synchronous to ``clk``. The
+output ``axi_phase`` is a registered core-clock output that is high in the
+``clk`` cycle before each ``aclk`` rising edge, so the AXI master can align to
+the block. Status counts on ``clk`` and is read across the synchronous
+boundary.
+
+In shift mode (``scan_en`` = 1) every clock gate is open, so every register
+shifts on ``clk`` at 100 MHz, and no clock mux is needed.
+
+Resets
+------
+
+Both resets are synchronous and active low. ``rst_n`` is sampled on ``clk``.
+``s_axi_aresetn`` is taken into the core domain through a two-flop
+synchronizer on ``clk``, because it can be released while ``aclk`` is
+stopped, when no ``aclk`` edge exists to time it against.
+
+=====================  ==================================================
+reset                  effect
+=====================  ==================================================
+``rst_n`` alone        Before the core enters reset, the AXI side lowers
+                       its READY outputs at the next ``aclk`` edge, and the
+                       core reset starts only after that edge. Pipelines,
+                       lists, the buffer, the chain, status counters and
+                       push state clear, and the tiles return to the
+                       disabled settings. ``aclk`` keeps running in phase.
+                       The register file and the last pushed snapshot are
+                       kept. The AXI side completes every B and R response
+                       it owes and accepts no new transfer until the core
+                       reset has ended. After the reset the last pushed
+                       snapshot is pushed again.
+``s_axi_aresetn``      The AXI handshake, the register file and the
+alone                  snapshot return to their defaults. Crossings go on.
+                       After the reset the defaults are pushed.
+both                   Once both are asserted and the AXI domain has taken
+                       its reset, the divider is held and ``aclk`` stops.
+                       The AXI reset is stretched inside the block until
+                       ``aclk`` has given it four rising edges. When
+                       ``s_axi_aresetn`` ends first, ``aclk`` restarts at
+                       once. One push of the defaults follows, after both
+                       have ended. ``aclk``'s phase after the divider is
+                       released is fixed: its first rising edge is at the
+                       second ``clk`` rising edge after the release, and
+                       ``axi_phase`` shows it.
+=====================  ==================================================
+
+Every clock gate is open while its domain's reset is asserted, so that a
+synchronous reset reaches the gated registers.
+
+Minimum lengths. ``rst_n`` must stay low for at least 16 ``clk`` cycles and
+``s_axi_aresetn`` for at least 16 ``clk`` cycles. The first covers the
+sampling register, the wait for the ``aclk`` edge that lowers READY, and the
+core reset's distribution registers in the top and the tiles, with margin.
+The second covers the synchronizer and the four ``aclk`` edges of the
+stretch. After either reset ends, the first transfer or crossing may start in
+the next cycle. It is then held off (READY low) or accepted as the interface
+description states, and never lost half-done.
+
+Test
+----
+
+Full scan, four chains. Each chain starts at the top's ``scan_in[i]``,
+passes through the control strip's registers and then through every tile
+west to east (tiles 0 to 5, the east turn, tiles 6 to 11), and ends at the
+top's ``scan_out[i]``. Clock gates are ICG cells behind the wrapper
+``dms_clock_gate``, with their test enable on ``scan_en``. Flops are swapped
+for scan flops after the floorplan and stitched by location after the first
+global placement. ASAP7's scan flop has only an inverted output, so the
+chains invert from flop to flop.
+
+In the RTL the scan ports are declared and the scan outputs of the tile are
+tied low. The top's ``scan_out`` is driven by tile 11's.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    west                                               east
+    +-----+------+------+------+------+------+------+--+
+    |     |  T0  |  T1  |  T2  |  T3  |  T4  |  T5  |  |  forward row, R0
+    | ctl +------+------+------+------+------+------+  |  middle channel
+    |     | T11  | T10  |  T9  |  T8  |  T7  |  T6  |  |  return row, MY
+    +-----+------+------+------+------+------+------+--+
+
+The tile's chain inputs are on M4 at its west edge and its outputs on M4 at
+its east edge, at equal offsets, so a straight wire joins neighbours and a
+mirrored tile lines up. ``clk``, ``rst_n``, ``scan_en`` and ``tile_index`` are
+on its north edge. Tiles route on M2 to M5, with M1/M2 rails and M5 straps as
+their supply pins. The top routes to M7, with M6 and M7 straps over the tiles
+joined to their M5 straps, and its supply pins on M7. The control strip holds
+the candidate buffer next to T0, the result path next to T11 and the AXI
+logic between, with the block's pins in that order down the west edge.
+
+Tile size. At the plan's 27,000 cells and about 0.115 um² a cell, the
+synthesized tile is about 3,100 um². The scan swap, the merge bank, the clock
+tree and repair add about a quarter, and 58% utilization is held on the
+routed tile, so the core is about 1.25 × 3,100 / 0.58 ≈ 6,700 um², some
+92 × 73 um at 1.25:1. The outline is set from the first synthesis and
+confirmed on the first routed tile.
+
+Block size. With channels of 8 um (12 at most), the row pitch (tile height
+plus channel) is a multiple of 2.16 um, so both rows' chain pins sit on the
+top's M4 tracks. With a control strip about 24 um wide, the block is about
+630 × 160 um.
+
+Budgets
+-------
+
+=========================  =====================  ===================
+item                       top                    tile
+=========================  =====================  ===================
+insertion                  595 ps from the block  350 ps from the tile
+                           ``clk`` pin (714 ps    ``clk`` pin
+                           on ``aclk``)
+share of the insertion     245 ps to each tile    350 ps
+                           pin
+skew                       100 ps across the      80 ps
+                           block
+static IR drop, each rail  1.8%                   1.2%
+SLVT cells                 at most 25%            at most 25%
+=========================  =====================  ===================
+
+The IR-drop limit of 3% a rail is shared between the levels, because their
+drops add. The insertion splits as 245 ps in the top's trunk to each tile pin
+and 350 ps inside the tile, which together make the 595 ps limit.
+
+Chain hop. A tile output register drives the next tile's input register
+through one channel, in one cycle. The tile is constrained with 0.6 ns of
+input and of output delay on its chain ports, which leaves each side 0.4 ns
+of the 1.0 ns period for its own wire and buffering.
+
+Timing is closed at SS (0.63 V, 100 °C) with 5% OCV, 30 ps of setup
+uncertainty (60 ps on ``aclk``) and 10 ps of hold, and hold is also closed at
+FF. Port budgets, against the mean clock arrival, are 450 ps on candidate
+inputs, 400 ps on result outputs and 900 ps each way on AXI (on ``aclk``),
+all in ``func``. ``rst_n`` has 500 ps of input delay on ``clk``. Scan shift
+runs at 100 MHz.

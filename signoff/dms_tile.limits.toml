@@ -1,0 +1,28 @@
+# dms_tile: the hardened pair tile, instanced twelve times under dms_top.
+# Port budgets of the tile are derived in the specification and set in the
+# project's own configuration; only the requirements' own figures stand here.
+kind = "block"
+kit = "asap7"
+
+# Planned size 27,000 cells; this is a ceiling of twice that.
+cells = 54000
+
+[limits]
+# 3% per rail shared between the levels: 1.2% inside the tile, 1.8% at the top.
+ir_drop_pct = 1.2
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
