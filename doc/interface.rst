@@ -79,8 +79,9 @@ Each accepted crossing gives 4·K words on consecutive cycles, with
 counted). Word j belongs to window j / K and holds that window's rank
 j mod K. ``res_window`` is valid on the ``res_last`` cycle. Outputs are zero
 when they are not valid. There is no back pressure: the receiver must take
-every word. A core reset drops every result still in flight, and the outputs
-are zero from the first cycle of the core reset on.
+every word. A core reset drops every result still in flight. The outputs
+are zero from the third cycle after the edge that first samples ``rst_n``
+low at the latest, until the first result after the reset.
 
 Registers
 ---------
@@ -92,8 +93,8 @@ ignored. Unused bits read as zero and ignore writes. Writes honour
 =======  ===============  ======  ==========  ======================================
 address  name             access  reset       fields
 =======  ===============  ======  ==========  ======================================
-0x000    ``CTRL``         W       0           bit 0 PUSH: write 1 to request a push
-                                              of the settings; reads as 0
+0x000    ``CTRL``         RW      0           bit 0 PUSH: write 1 to request a push
+                                              of the settings; reads as 0 (OKAY)
 0x004    ``STATUS``       R       0           bit 0 PUSH_BUSY
 0x010    ``WIN_LOW[0]``   RW      0x000000    23:0 lower m2 bound, inclusive
 0x014    ``WIN_HIGH[0]``  RW      0xFFFFFF    23:0 upper m2 bound, inclusive
@@ -193,12 +194,26 @@ status counter read in the cycle it counts     The read returns the value from
                                                when the master takes it.
 ``s_axi_aresetn`` while a transfer is open     The transfer is dropped: READY and
                                                VALID outputs are low from the
-                                               first ``aclk`` edge of the reset,
+                                               first ``aclk`` edge after the
+                                               synchronized reset goes low (at
+                                               most four ``clk`` edges after the
+                                               edge that samples the port low),
                                                and the master must reset too.
-first cycle after either reset                 A transfer presented then is
-                                               accepted as soon as both resets
-                                               have ended, in the normal two
-                                               cycles, and none is lost.
+first cycle after either reset                 A transfer presented then is held
+                                               off with READY low until the AXI
+                                               domain is out of reset (four
+                                               ``aclk`` edges after its release)
+                                               and the core reset has ended. It
+                                               is then accepted in the normal
+                                               two cycles, and none is lost.
+first cycle after ``rst_n`` ends               A ``cand_first`` sampled in the
+                                               first cycle after the edge that
+                                               first samples ``rst_n`` high is
+                                               accepted.
+push request and ``rst_n``                     A request that got OKAY is kept
+                                               through the core reset, and the
+                                               push after the reset takes a new
+                                               snapshot for it.
 =============================================  ===================================
 
 Resets
@@ -206,9 +221,12 @@ Resets
 
 ``rst_n`` and ``s_axi_aresetn`` are active low and must each stay low for at
 least 16 ``clk`` cycles. What each one clears, and the push that follows it,
-is given in the specification's reset table. No port accepts a transfer or a
-crossing while the logic behind it is in reset. While both resets are low,
-``aclk`` and ``axi_phase`` stop once the AXI domain has taken its reset.
+is given in the specification's reset section. No port accepts a transfer or
+a crossing while the logic behind it is in reset. While both resets have
+been low for 8 cycles, ``aclk`` and ``axi_phase`` stop, and they start again
+when the core reset ends, with the first ``aclk`` edge two ``clk`` edges
+after the edge that samples ``rst_n`` high. The master re-aligns to
+``axi_phase`` then.
 
 Scan
 ----

@@ -77,7 +77,7 @@ Tables, each with 10 fractional bits and rounded to nearest::
     COSH[d] = round(1024 * cosh(d * 0.010875))      d = 0 .. 511, 18 bits unsigned
     COS[f]  = round(1024 * cos(f * 2 * pi / 576))   f = 0 .. 288, 12 bits signed
 
-COSH runs from 1024 to 132,399 and COS from -1024 to 1024. Both are written
+COSH runs from 1024 to 132,649 and COS from -1024 to 1024. Both are written
 by ``scripts/gen_tables.tcl`` into ``rtl/dms_tables_pkg.sv``.
 
 Mass squared, in steps of 0.25 GeV²::
@@ -209,23 +209,28 @@ stage  work
 9      two-pair insert into the four window lists
 =====  ============================================================
 
-A pair formed at t = n is in its window lists at the end of t = n + 9.
+Stage s of a pair formed at t = n works in cycle t = n + s - 1 and its
+register holds the result at t = n + s. The insert of stage 9 is written at
+the edge that ends t = n + 8, and the pair is in its window lists from
+t = n + 9.
 
 Window lists. Each of the four windows holds K entries, sorted by key. In one
 cycle both lanes' pairs can be inserted. Since the two pairs are ordered in
 stage 8, the insert is a parallel compare of each new pair against every held
 entry and a select of one of five sources for each slot. The last pair of a
-crossing (lane 2k+1 with candidate 23) is inserted at t = 32, so the lists
-are final at the end of t = 32. At that edge they are copied into a merge bank
-and cleared, because the next crossing's first pairs are inserted from t = 35
-in tile 0.
+crossing (lane 2k+1 with candidate 23) is written at the edge that ends
+t = 31, so the lists are final from t = 32. At that edge the final contents go
+into a merge bank and the working lists are cleared, because the next
+crossing's first pairs are written from the edge that ends t = 34 in tile 0
+(pair (0, 1) of a crossing 25 cycles later).
 
 Merge. Pair word j (0 to 4K - 1) of a crossing is in tile k's input register
 at t = 32 + j, and belongs to window j / K. The tile outputs the best K of
 the incoming K words and its own K entries for that window, in key order:
 each cycle it sends the larger of the incoming word and the head of its
 bank, and when the bank's head wins, the incoming word is inserted into the
-rest of the bank. The output register holds word j at t = 33 + j, and the
+rest of the bank. The bank holds the final lists from t = 32, when word 0
+is in the input register. The output register holds word j at t = 33 + j, and the
 next tile's input register at t = 32 + j of its own time. The top feeds tile
 0 an all-zero pair stream and takes the result from tile 11.
 
@@ -263,20 +268,37 @@ A push goes as follows:
    switches as candidate 0 of that crossing passes it, so every pair and
    every anchor of the marked crossing is judged with the new image, and
    every one of the crossing before with the old image.
-5. A following push starts no earlier than 10 cycles (L + 1) after the
-   marked candidate has left the top, so no tile's staged image is
-   overwritten before it is applied.
-6. Tile 11's cfg output returns to the top, which compares each byte with
+5. Tile 11's cfg output returns to the top, which compares each byte with
    the snapshot. A push with any differing byte adds one to ``ECHO_ERRORS``.
+6. A push is finished when its marked candidate has left the top at least
+   10 cycles (L + 1) before and its last echo byte has been compared. Only
+   then may the next push start, so no tile's staged image is overwritten
+   before it is applied and no echo is compared with the next snapshot.
 
-A push is started by software (``CTRL.PUSH``) and automatically after each
-reset (see below). Requests that arrive while a push is running or waiting
-for its apply are merged into one push, which starts after the running one
-is finished. ``STATUS.PUSH_BUSY`` is 1 from a request until its apply has
-been sent and the 10-cycle guard has run out.
+Requests. A push request is a flag in the register file. It is set by a
+write of 1 to ``CTRL.PUSH``, and it is also set by ``s_axi_aresetn`` (its
+reset value is 1), so the defaults are pushed after an AXI reset. Only
+``s_axi_aresetn`` resets the flag, and ``rst_n`` keeps it. A push takes its
+snapshot when it starts and clears the flag at that moment, so requests that
+arrive while a push runs are merged into one push, which starts after the
+running one is finished. The snapshot itself has no reset and is only ever
+written by the start of a push.
+
+After a core reset the top starts one push by itself. If the request flag is
+set, that push takes a new snapshot as usual. Otherwise it sends the last
+snapshot again, so that the tiles return to the last image software
+committed and never to register values that were written but not pushed.
+An AXI reset does not touch a running push, because the request it sets
+waits for that push to finish.
+
+``STATUS.PUSH_BUSY`` is 1 while the request flag is set and while a push
+runs, up to the moment that it is finished.
 
 Until the first apply after a core reset, the tiles use the disabled
-settings: every window is disabled, so every result word is zero.
+settings: every window is disabled, so every result word is zero. The first
+image after a core reset (its 33 bytes, with the first byte sent in the cycle
+after the core reset ends) is applied to the first crossing whose candidate
+0 enters the chain after the last byte.
 
 Clocks
 ------
@@ -295,51 +317,82 @@ shifts on ``clk`` at 100 MHz, and no clock mux is needed.
 Resets
 ------
 
-Both resets are synchronous and active low. ``rst_n`` is sampled on ``clk``.
-``s_axi_aresetn`` is taken into the core domain through a two-flop
-synchronizer on ``clk``, because it can be released while ``aclk`` is
-stopped, when no ``aclk`` edge exists to time it against.
+Both resets are active low. ``rst_n`` is synchronous to ``clk`` and sampled
+on every rising edge. ``s_axi_aresetn`` is taken into the core domain through
+a two-flop synchronizer on ``clk``, because it can be released while ``aclk``
+is stopped, when no ``aclk`` edge exists to time it against. Every reset
+decision below is made by ``clk`` registers from the sampled ``rst_n`` and
+the synchronized ``s_axi_aresetn``, so that the reset logic leaves an
+unknown state on ``clk`` edges alone, before ``aclk`` has a known phase.
+
+Core reset. Let E be the edge that first samples ``rst_n`` low. While the
+AXI side is out of reset, the core reset starts at the first ``aclk`` edge
+after E (E + 1 or E + 2), and at that same edge the AXI READY outputs go
+low. A transfer whose handshake falls on that edge is the last one before
+the reset and completes with data from before it. While the AXI side is in
+reset its READY outputs are already low, and the core reset starts at E + 1.
+The core reset ends at the edge F that first samples ``rst_n`` high. A
+``cand_first`` sampled at F + 1 or later is accepted, and the tiles are out
+of reset before candidate 0 reaches them.
+
+AXI reset. The AXI domain is in reset while the synchronized
+``s_axi_aresetn`` is low, and it stays in reset until ``aclk`` has given four
+rising edges after the synchronized signal has gone high. Its READY and VALID
+outputs are low from the first ``aclk`` edge after the synchronized signal
+goes low (two or three ``clk`` edges after the edge that samples the port
+low, plus up to one for the ``aclk`` phase).
+
+Divider hold. When both the sampled ``rst_n`` and the synchronized
+``s_axi_aresetn`` have been low for 8 consecutive ``clk`` cycles (four
+``aclk`` edges, so the AXI domain has taken its reset), the divider is held:
+its phase register is cleared and ``aclk`` and ``axi_phase`` stop. The hold
+ends at the edge F at which the core reset ends, whichever reset is released
+first. The first ``aclk`` rising edge after the hold is at F + 2, and
+``axi_phase`` is high in the cycle before it. The AXI domain then leaves
+its reset four ``aclk`` edges after both the hold and the synchronized
+``s_axi_aresetn`` have ended. A master re-aligns to ``axi_phase`` after
+every reset of both.
 
 =====================  ==================================================
 reset                  effect
 =====================  ==================================================
-``rst_n`` alone        Before the core enters reset, the AXI side lowers
-                       its READY outputs at the next ``aclk`` edge, and the
-                       core reset starts only after that edge. Pipelines,
-                       lists, the buffer, the chain, status counters and
-                       push state clear, and the tiles return to the
-                       disabled settings. ``aclk`` keeps running in phase.
-                       The register file and the last pushed snapshot are
-                       kept. The AXI side completes every B and R response
-                       it owes and accepts no new transfer until the core
-                       reset has ended. After the reset the last pushed
-                       snapshot is pushed again.
-``s_axi_aresetn``      The AXI handshake, the register file and the
-alone                  snapshot return to their defaults. Crossings go on.
-                       After the reset the defaults are pushed.
-both                   Once both are asserted and the AXI domain has taken
-                       its reset, the divider is held and ``aclk`` stops.
-                       The AXI reset is stretched inside the block until
-                       ``aclk`` has given it four rising edges. When
-                       ``s_axi_aresetn`` ends first, ``aclk`` restarts at
-                       once. One push of the defaults follows, after both
-                       have ended. ``aclk``'s phase after the divider is
-                       released is fixed: its first rising edge is at the
-                       second ``clk`` rising edge after the release, and
-                       ``axi_phase`` shows it.
+``rst_n`` alone        The AXI side lowers READY first, as above.
+                       Pipelines, lists, the buffer, the chain, status
+                       counters and the push engine clear, and the tiles
+                       return to the disabled settings. ``aclk`` keeps
+                       running in phase. The register file, the push
+                       request flag and the last snapshot are kept. The
+                       AXI side completes every B and R response it owes
+                       and accepts no new transfer until the core reset
+                       has ended. After the reset one push follows, of
+                       the last snapshot or, with a request pending, of a
+                       new one.
+``s_axi_aresetn``      The AXI handshake and the register file return to
+alone                  their defaults and the push request flag is set.
+                       Crossings and any running push go on. The defaults
+                       are pushed once the running push has finished.
+both                   Once both have been low for 8 cycles, the divider
+                       is held and ``aclk`` stops, until the core reset
+                       ends. One push of the defaults follows, after both
+                       have ended.
 =====================  ==================================================
 
-Every clock gate is open while its domain's reset is asserted, so that a
-synchronous reset reaches the gated registers.
+Every clock gate of a register domain is open while that domain's reset is
+asserted, so that a synchronous reset reaches the gated registers. The
+divider's gate is not one of them: through either reset alone it goes on
+passing every second pulse, and it is closed only by the hold.
 
 Minimum lengths. ``rst_n`` must stay low for at least 16 ``clk`` cycles and
 ``s_axi_aresetn`` for at least 16 ``clk`` cycles. The first covers the
-sampling register, the wait for the ``aclk`` edge that lowers READY, and the
-core reset's distribution registers in the top and the tiles, with margin.
-The second covers the synchronizer and the four ``aclk`` edges of the
-stretch. After either reset ends, the first transfer or crossing may start in
-the next cycle. It is then held off (READY low) or accepted as the interface
-description states, and never lost half-done.
+sampling register, the wait of up to two cycles for the ``aclk`` edge that
+lowers READY, and the core reset's distribution registers in the top and the
+tiles (at most three), with margin. The second covers the synchronizer, the
+wait for the ``aclk`` edge and the eight cycles after which the divider hold
+may engage. After either reset ends, the first transfer or crossing may start
+in the next cycle. A crossing is accepted as stated above. A transfer is held
+off with READY low until the AXI domain is out of reset and the core reset
+has ended, and is then accepted in the normal two ``aclk`` cycles, so none is
+lost half-done.
 
 Test
 ----
@@ -384,10 +437,11 @@ routed tile, so the core is about 1.25 × 3,100 / 0.58 ≈ 6,700 um², some
 92 × 73 um at 1.25:1. The outline is set from the first synthesis and
 confirmed on the first routed tile.
 
-Block size. With channels of 8 um (12 at most), the row pitch (tile height
-plus channel) is a multiple of 2.16 um, so both rows' chain pins sit on the
-top's M4 tracks. With a control strip about 24 um wide, the block is about
-630 × 160 um.
+Block size. The row pitch (tile height plus channel) must be a multiple of
+2.16 um, so both rows' chain pins sit on the top's M4 tracks. A tile core of
+1,700 sites by 272 rows is 91.8 × 73.44 um, and with a middle channel of
+8.64 um (12 at most) the pitch is 82.08 um, 38 × 2.16. With a control strip
+about 24 um wide, the block is about 630 × 165 um.
 
 Budgets
 -------
@@ -419,5 +473,9 @@ Timing is closed at SS (0.63 V, 100 °C) with 5% OCV, 30 ps of setup
 uncertainty (60 ps on ``aclk``) and 10 ps of hold, and hold is also closed at
 FF. Port budgets, against the mean clock arrival, are 450 ps on candidate
 inputs, 400 ps on result outputs and 900 ps each way on AXI (on ``aclk``),
-all in ``func``. ``rst_n`` has 500 ps of input delay on ``clk``. Scan shift
+all in ``func``. ``rst_n`` has 500 ps of input delay on ``clk`` and
+``axi_phase`` 400 ps of output delay on ``clk``, as the results.
+``s_axi_aresetn`` is an asynchronous input: its path to the first
+synchronizer stage is bounded at one ``clk`` period, with its clock latency
+ignored, because the port can change while ``aclk`` is stopped. Scan shift
 runs at 100 MHz.

@@ -1,0 +1,391 @@
+Di-muon selector: design review
+===============================
+
+The plan of the di-muon selector (the control top ``dms_top`` with twelve
+hardened ``dms_tile`` instances at 1.0 GHz) was reviewed before any design
+work. The reviewers had no part in the plan and were given only the
+customer's requirements and the architecture plan. They worked concrete
+cases through it, recomputed its budgets and reported only faults that they
+could show, each with its failing case. The table below keeps each finding
+with the fix that followed and the test or run that covers it. Rows R1 to
+R16 come from that review, C1 to C3 are the cases behind the later changes
+to the reset and push rules, and F1 to F13 were found in the review of those
+changes. In the table t counts cycles of ``clk`` in one tile, with t = 0 the
+cycle in which candidate 0 is in the tile's input register, and K stands for
+``PAIRS_KEPT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Crossings 25 cycles apart with a single bank of window lists. Tile
+       0's lists for crossing A are final at t = 32 and window 3 is read out
+       at t = 44 to 47, but the next crossing's first pair (0, 1) is
+       inserted at t = 35. A's window-3 pair (0, 7) is lost, or the new pair
+       is reported as A's. Tiles 0 to 6 are hit at K = 4 and tiles 0 to 10
+       at K = 6.
+     - high
+     - The lists are copied into a merge bank at the edge that makes them
+       final and cleared there, and the merge reads the bank. This costs 576
+       flops a tile at K = 4 and 864 at K = 6, counted in the size.
+     - Bench run with back-to-back crossings, one to three window pairs in
+       tile 0 and the next crossing's best window-3 pair at (0, 1), against
+       the reference model at K = 3, 4 and 6.
+   * - R2
+     - A read is accepted at an ``aclk`` edge and ``rst_n`` falls one
+       ``clk`` cycle later. RVALID never rises, or falls before RREADY, and
+       the master waits forever. Reset lengths of 16 and 17 cycles also
+       restart ``aclk`` in opposite phases, 1 ns away from the master's
+       clock.
+     - high
+     - The divider runs through either reset alone and is held only while
+       both are asserted. The AXI handshake is reset by ``s_axi_aresetn``
+       alone. During a core reset the READY outputs are low and owed B and
+       R responses complete.
+     - Bench run with an AXI protocol checker, ``rst_n`` pulsed at each
+       ``clk`` offset of an outstanding read and write, and an access in the
+       first cycle after the reset.
+   * - R3
+     - Both resets are held low for 100 cycles and released together. The
+       push started by the core reset reads the register file one cycle
+       before the stretched AXI reset clears it, so window 0's enable goes
+       out as X and ``res_window[0]`` is X at the first crossing.
+     - medium
+     - One push follows the reset, and it starts only after ``rst_n`` and
+       the stretched AXI reset have both ended.
+     - Four-state reset simulation of the netlist with both resets released
+       in one cycle and a crossing right after the push.
+   * - R4
+     - Push 1 sends its bytes in cycles 0 to 29, a new apply is written at
+       cycle 10, push 2 starts at 30, and push 1's marked candidate leaves
+       the top at 40. Push 2's first ten bytes reach a tile before that
+       candidate, so a crossing is judged with window 1 = [100, 5000], which
+       was not programmed.
+     - medium
+     - Each push sends a snapshot taken when it starts, and the next image
+       waits until L + 1 cycles after the marked candidate has left the top.
+     - Bench run with an apply written at each cycle of a running push and
+       crossings at each offset after it. Each crossing must match the
+       model under one of the two settings.
+   * - R5
+     - The lanes are idle and ``rst_n`` is pulsed. The lane clock gate stays
+       closed, so the delayed settings and flags keep their old values, and
+       a crossing in the first cycle after the reset reports window 0 pairs.
+       In four-state simulation the gate enable is X and the lane stays X.
+     - medium
+     - Each clock gate is open while its domain's reset is asserted, and the
+       lane's valid flags stay on the free clock.
+     - Bench run with a core reset over idle lanes and a crossing in the
+       first cycle after it, and the four-state reset simulation of the
+       tile.
+   * - R6
+     - Lane stage 1 held the phi subtract (275 ps), the mod-576 fold
+       (455 ps), the squares in one carry-save tree (460 ps) and a 19-bit
+       add (320 ps), about 1,230 ps in LVT against about 810 ps left at SS
+       after uncertainty, clock-to-Q, setup and derate. It is still 150 ps
+       short in SLVT.
+     - high
+     - Stage 1 keeps only the differences and the fold. pt·pt and the cone
+       distance move to stages 2 and 3 beside the tables, and L stays 9.
+     - First placed tile at SS with scan flops, clock gates, 5% OCV and
+       uncertainty, with the worst path into each lane stage reported.
+   * - R7
+     - A core of 5,412 um² (the 3,100 um² synthesized tile at 58%) grows by
+       6.6% with the scan swap and by 8 to 24% with the tree and repair,
+       which gives 66 to 76% utilization, or 71 to 81% with the merge bank.
+     - medium
+     - The core is sized from about 1.25 times the synthesized area (about
+       6,700 um², some 92 × 73 um) and confirmed on the first routed tile
+       before the outline is frozen.
+     - Floorplan check in CI on the scan-swapped placed tile, and the
+       utilization script on the routed tile.
+   * - R8
+     - The far tile taps are at x ≈ 523 um. Optimally repeated BUFx12f on
+       minimum-width M6 gives 0.50 ps/um in RVT, about 305 ps with the tap
+       buffer, against a share of 245 ps. The other taps are padded to
+       match, and 245 + 350 = 595 ps leaves no margin.
+     - medium
+     - Double-width M6 with SLVT repeaters about every 130 um (about
+       205 ps), the ``clk`` pin level with the middle channel, and LVT clock
+       cells in the tile.
+     - Trunk routed on the first top floorplan with tile abstracts, with
+       the extracted SS latency reported at all twelve tile clock pins.
+   * - R9
+     - The latency table left out the hop from the chain head register into
+       tile 0's input register and gave 60 cycles. The count is 61.
+     - low
+     - The table was corrected to 61 cycles (limit 64).
+     - Latency figure of the sustained workload run.
+   * - R10
+     - An early tile captures the next crossing's anchor while the last pair
+       of the current one is still in stage 7, so a lane that keeps its
+       anchor in one register judges the late pairs with the new anchor. The
+       lane gate must also open for the capture.
+     - low
+     - The anchor's fields travel down the lane with each pair, and the gate
+       opens for the capture.
+     - Bench run with back-to-back crossings and late pairs in tiles 0 to
+       2.
+   * - R11
+     - The merge is a second single-cycle loop that the plan did not list,
+       and the cone distance reaches 344,065, which needs 19 bits.
+     - low
+     - The merge loop is listed as a risk and placed beside the lists. The
+       cone distance is 19 bits.
+     - Placed tile timing, and crossings at the largest deta and dphi.
+   * - R12
+     - Status counters that count on ``aclk`` miss every second crossing,
+       because the 25-cycle crossing period is 12.5 ``aclk`` cycles.
+     - low
+     - The counters count on ``clk`` and are read across the synchronous
+       boundary.
+     - Counter check after an odd number of crossings.
+   * - R13
+     - A ``cand_first`` that comes sooner than 25 cycles after the last one
+       had no stated outcome.
+     - low
+     - It is ignored and counted in ``FRAMING_ERRORS``, and the crossing in
+       progress goes on.
+     - Framing bench run with ``cand_first`` at 24 and 25 cycles.
+   * - R14
+     - Phi codes 576 to 1023 index past the end of the cosine table after
+       the fold.
+     - low
+     - Such a candidate is treated as invalid and counted in
+       ``PHI_ERRORS``.
+     - Bench run with out-of-range phi codes.
+   * - R15
+     - Gate simulation of the tile where it stands runs all twelve copies
+       (about 324,000 cells), with unknown run time and memory.
+     - low
+     - No design change. Run time and memory are measured at the first
+       netlist, and the tile gets a separate testbench if the top does
+       not fit.
+     - First netlist simulation of the top.
+   * - R16
+     - A row pitch that is not a multiple of 2.16 um puts the return row's
+       chain pins off the top's M4 tracks.
+     - low
+     - The row pitch (tile height plus channel) is a multiple of 2.16 um.
+     - Pin offset check of the floorplan.
+   * - C1
+     - Window 0 runs with pushed bounds 100 to 200. Software writes
+       ``WIN_LOW[0]`` = 5000, has not yet written the upper bound and does
+       not push, and ``rst_n`` alone is pulsed. The push after the reset
+       took a new snapshot, so the next crossing is judged with 5000 to 200
+       and window 0 stays silent.
+     - medium
+     - A core reset alone pushes the last pushed snapshot again. Only
+       ``s_axi_aresetn`` returns the snapshot to the defaults.
+     - Bench run with settings written but not pushed before ``rst_n``
+       alone, with results checked against the last pushed settings.
+   * - C2
+     - Both resets are low with ``aclk`` stopped, and ``s_axi_aresetn`` is
+       released first. No ``aclk`` edge exists to time the release, and a
+       ``clk`` register would have 70 ps of the 900 ps budget left, so the
+       divider hold and the AXI reset stretch can take the release on
+       different edges or go metastable.
+     - high
+     - ``s_axi_aresetn`` enters the core domain through a two-flop
+       synchronizer on ``clk``, and the divider hold and the stretch are
+       driven from its output alone.
+     - Bench run with both resets at the minimum length in either release
+       order, with the releases at each ``clk`` offset.
+   * - C3
+     - ``aclk`` rises at 0, 2 and 4 ns with READY high from an ``aclk``
+       register, and ``rst_n`` is sampled low at 1 ns. At 2 ns a waiting
+       VALID is accepted, so a read of ``EVENT_COUNT`` can return the
+       cleared value.
+     - medium
+     - READY is lowered at the next ``aclk`` edge and the core reset starts
+       only after that edge. Gating READY with the reset directly would
+       leave 40 ps for clock-to-Q, gate and output buffer.
+     - Bench run for the core reset at each offset of an AXI transfer.
+   * - F1
+     - K = 4, one crossing, and the only window-0 pair is tile 11's pair
+       (22, 23), with empty upstream words. The last insert lands at the end
+       of t = 32 and the bank is loaded at that edge, but word 0 sits in the
+       input register at t = 32 and is merged in that cycle against the old
+       bank. Word 0 leaves empty, the pair comes out at rank 1 and
+       ``res_window[0]`` stays 0. After an earlier crossing, one of its
+       leftover bank entries can be sent instead.
+     - high
+     - Proposed: a pair formed at t = n is in the lists from t = n + 9, so
+       the last insert is written at the end of t = 31, into the bank, and
+       the working lists clear at that edge. This matches the latency table
+       (61 cycles). Moving word j to t = 33 + j would also work and costs
+       one cycle (62).
+     - Bench run with one crossing whose only window-0 pair is (22, 23), and
+       back-to-back crossings that leave entries in the bank, against the
+       model at K = 3, 4 and 6.
+   * - F2
+     - A push of window 0 = 100 to 200 is running. Software writes 5000 and
+       6000 to window 0 and then ``CTRL.PUSH``, which gets OKAY and waits as
+       a merged request (or its handshake falls on the ``aclk`` edge at
+       which READY is lowered for a core reset). ``rst_n`` alone clears the
+       push state with the request, the push after the reset sends 100 to
+       200 again, and ``PUSH_BUSY`` falls with the committed settings not
+       applied.
+     - medium
+     - Proposed: a pending push request is kept through ``rst_n`` and
+       cleared only when a push takes its snapshot. After a core reset the
+       push takes a new snapshot if a request is pending and sends the last
+       snapshot otherwise. ``PUSH_BUSY`` is 1 through the automatic push.
+     - Bench run with ``CTRL.PUSH`` accepted at each ``aclk`` offset before
+       and at a core reset, checking ``PUSH_BUSY`` and the settings that the
+       following crossings are judged with.
+   * - F3
+     - Push 1's bytes enter tile 0 in cycles S to S + 32 and their echo is
+       compared at the top from S + 24 to S + 56. A crossing takes the apply
+       at S + 33, so push 2 may take its snapshot at S + 43. Echo bytes 19
+       to 32 of push 1 are then compared with push 2's snapshot, and a
+       change of ``ISO_CUT`` or ``CONE_R2`` counts an echo error on a sound
+       chain.
+     - medium
+     - Proposed: a following push also waits until the echo of the last
+       byte has been compared (S + 57 here), and ``PUSH_BUSY`` stays 1 until
+       then.
+     - Bench run with two pushes as close as allowed that differ in bytes
+       19 to 32, checking that ``ECHO_ERRORS`` stays 0.
+   * - F4
+     - ``s_axi_aresetn`` alone falls while a push is at byte 10. The
+       snapshot returns to the defaults under the running push, so bytes 10
+       to 32 go out as defaults, and the next crossing is judged with window
+       0 as programmed and windows 1 to 3 disabled, an image that was
+       not programmed. The echo of bytes 0 to 9 is compared with the defaults
+       and counts an echo error.
+     - medium
+     - Proposed: ``s_axi_aresetn`` leaves the snapshot alone and raises a
+       push request (kept as in F2), so the defaults go out in a separate
+       push after the running push and its echo.
+     - Bench run with ``s_axi_aresetn`` alone at each byte of a running
+       push and of its echo, checking each crossing under one programmed
+       image or the defaults, and ``ECHO_ERRORS``.
+   * - F5
+     - ``rst_n`` is first sampled high at edge E and a crossing's
+       ``cand_first`` is sampled at E + 1. The reset seen by the framing
+       logic passes the sampling register and then the register that waits
+       for the ``aclk`` edge and the top's distribution registers, which the
+       minimum-length rule counts. It is still asserted in cycle E + 1, so
+       the ``cand_first`` is ignored and, since candidates have no back
+       pressure, the crossing is lost without a count.
+     - medium
+     - Proposed: the framing logic leaves reset by the cycle in which the
+       candidate input register first holds a word after the reset, and
+       tile k leaves reset before candidate 0 reaches it (3 + 2k cycles
+       later). Otherwise the specification must give the first cycle in
+       which a crossing is accepted.
+     - Bench run for a crossing in the first cycle after ``rst_n`` ends, at
+       both ``aclk`` phases.
+   * - F6
+     - At power-up the divider's phase register is X, so ``aclk`` is X. The
+       core reset waits for an ``aclk`` edge and the divider hold waits for
+       the AXI domain to take its reset on ``aclk`` edges, so in the
+       four-state reset simulation the core reset, ``aclk`` and
+       ``axi_phase`` stay X. The same loop appears in silicon when
+       ``s_axi_aresetn`` falls first and the hold is taken from the sampled
+       ``rst_n``. The hold removes the ``aclk`` edge that the core reset
+       waits for, and the core is not reset until ``s_axi_aresetn`` rises.
+     - medium
+     - Proposed: the hold is taken from ``clk`` registers alone (both resets
+       asserted for a fixed count of ``clk`` cycles, at least two ``aclk``
+       periods) and clears the divider's phase register. The core reset
+       does not wait for an ``aclk`` edge while the AXI domain is in reset,
+       because READY is already low then.
+     - Four-state reset simulation of the netlist from power-up, with both
+       resets in either order.
+   * - F7
+     - Both resets are low with ``aclk`` stopped, and ``s_axi_aresetn`` is
+       released just before a ``clk`` edge. The synchronizer takes the
+       release on that edge or the next, so ``aclk`` restarts in either of
+       two phases 1 ns apart. A master that aligned to ``axi_phase`` before
+       the reset then samples the AXI ports 1 ns off.
+     - low
+     - Proposed: when ``s_axi_aresetn`` ends first, the divider stays held
+       until the core reset ends, so its release is timed from ``rst_n``.
+       The interface description states that the master takes its phase
+       from ``axi_phase`` again after any reset of both.
+     - Bench run with ``s_axi_aresetn`` released at each ``clk`` offset
+       before ``rst_n``, checking the first ``aclk`` edge against the stated
+       count.
+   * - F8
+     - Three outcomes at the ports are tied to internal events. With the
+       synchronizer, VALID and READY drop one or two ``aclk`` edges later
+       than the first ``aclk`` edge of ``s_axi_aresetn`` that the interface
+       description gives. The first handshake
+       after that reset waits for the four-edge stretch, not the normal two
+       cycles. The result outputs are zero "from the first cycle of the core
+       reset", which starts one or two cycles after ``rst_n`` is sampled,
+       depending on ``axi_phase``. A testbench written from the interface description fails
+       on each.
+     - low
+     - Proposed: give each as a count of ``clk`` edges from the edge that
+       samples the reset pin, for both values of ``axi_phase``.
+     - AXI protocol checker and result checker set to the stated counts, in
+       the bench runs for each reset alone.
+   * - F9
+     - The locked 900 ps input budget on ``s_axi_*`` also matches
+       ``s_axi_aresetn``, which now goes into a synchronizer on ``clk``, and
+       ``axi_phase`` has no output budget. Timed as written, the path into
+       the first synchronizer flop has 70 ps, and ``axi_phase`` is an
+       unconstrained output.
+     - low
+     - Proposed: the specification gives the clock and an asynchronous-input
+       bound for ``s_axi_aresetn``, with its written reason, and an output
+       delay for ``axi_phase``.
+     - Timing sign-off of the port budgets and the check for unconstrained
+       endpoints.
+   * - F10
+     - The rule that each clock gate is open while its domain's reset is
+       asserted also covers the divider gate, which is held closed while
+       both resets are low. Read literally during ``s_axi_aresetn`` alone,
+       the gate would pass every ``clk`` pulse and ``aclk`` would run at
+       1 GHz.
+     - low
+     - Proposed: the divider gate is excluded from the rule, and the
+       specification says that it passes every second pulse through either
+       reset alone.
+     - Bench run for ``s_axi_aresetn`` alone, checking that ``aclk`` and
+       ``axi_phase`` keep their phase.
+   * - F11
+     - With the 73 um tile height and 8 um channels of the specification,
+       the row pitch is 81 um, which is 37.5 times 2.16 um, so the return
+       row's chain pins miss the top's M4 tracks.
+     - low
+     - Proposed: a pitch of 38 × 2.16 = 82.08 um, for example a tile of
+       91.8 × 73.44 um (272 rows of 0.27 um) and an 8.64 um channel.
+     - Row pitch and pin offset check of the floorplan.
+   * - F12
+     - COSH[511] = round(1024 · cosh(5.557125)) = 132,649, but the
+       specification gives 132,399 as the largest entry, so a check of the
+       generated table against the stated range fails.
+     - low
+     - Proposed: the range is 1024 to 132,649. COSH − COS is then at most
+       133,673 and still fits 18 bits.
+     - Check of the generated tables against the specification's formulas.
+   * - F13
+     - A read of ``CTRL`` (access W, "reads as 0") matches neither response
+       rule of the interface description, so OKAY and SLVERR are both
+       allowed.
+     - low
+     - Proposed: a read of ``CTRL`` returns zero with OKAY.
+     - Register bench run that reads and writes each address.
+
+The changes to the reset and push rules were reviewed in the same way, from
+the customer's requirements, the specification and the interface
+description. We worked each reset alone and both together, in either release
+order and at the minimum length of 16 ``clk`` cycles, through the push,
+snapshot, apply and echo sequence with crossings and requests at each
+offset, through framing at 24 and 25 cycles, and through the chain and merge
+timing for K = 3 to 6 against the 25-cycle period. The latency count of 61
+cycles, the insertion split (245 + 350 = 595 ps), the IR-drop split (1.2% +
+1.8% = 3%), the chain hop (0.6 ns of input and of output delay in a 1.0 ns
+period), the tile outline and the block size of about 630 × 160 um all hold,
+apart from the row pitch of F11. The fixes in rows F1 to F13 are proposed and
+not yet in the specification or the interface description.
