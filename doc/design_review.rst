@@ -216,7 +216,7 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        ``res_window[0]`` stays 0. After an earlier crossing, one of its
        leftover bank entries can be sent instead.
      - high
-     - Proposed: a pair formed at t = n is in the lists from t = n + 9, so
+     - A pair formed at t = n is in the lists from t = n + 9, so
        the last insert is written at the end of t = 31, into the bank, and
        the working lists clear at that edge. This matches the latency table
        (61 cycles). Moving word j to t = 33 + j would also work and costs
@@ -233,7 +233,7 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        200 again, and ``PUSH_BUSY`` falls with the committed settings not
        applied.
      - medium
-     - Proposed: a pending push request is kept through ``rst_n`` and
+     - A pending push request is kept through ``rst_n`` and
        cleared only when a push takes its snapshot. After a core reset the
        push takes a new snapshot if a request is pending and sends the last
        snapshot otherwise. ``PUSH_BUSY`` is 1 through the automatic push.
@@ -248,7 +248,7 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        change of ``ISO_CUT`` or ``CONE_R2`` counts an echo error on a sound
        chain.
      - medium
-     - Proposed: a following push also waits until the echo of the last
+     - A following push also waits until the echo of the last
        byte has been compared (S + 57 here), and ``PUSH_BUSY`` stays 1 until
        then.
      - Bench run with two pushes as close as allowed that differ in bytes
@@ -261,7 +261,7 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        not programmed. The echo of bytes 0 to 9 is compared with the defaults
        and counts an echo error.
      - medium
-     - Proposed: ``s_axi_aresetn`` leaves the snapshot alone and raises a
+     - ``s_axi_aresetn`` leaves the snapshot alone and raises a
        push request (kept as in F2), so the defaults go out in a separate
        push after the running push and its echo.
      - Bench run with ``s_axi_aresetn`` alone at each byte of a running
@@ -276,11 +276,11 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        the ``cand_first`` is ignored and, since candidates have no back
        pressure, the crossing is lost without a count.
      - medium
-     - Proposed: the framing logic leaves reset by the cycle in which the
+     - The framing logic leaves reset by the cycle in which the
        candidate input register first holds a word after the reset, and
        tile k leaves reset before candidate 0 reaches it (3 + 2k cycles
-       later). Otherwise the specification must give the first cycle in
-       which a crossing is accepted.
+       later). The specification gives F + 1 as the first cycle in which a
+       crossing is accepted.
      - Bench run for a crossing in the first cycle after ``rst_n`` ends, at
        both ``aclk`` phases.
    * - F6
@@ -293,7 +293,7 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        ``rst_n``. The hold removes the ``aclk`` edge that the core reset
        waits for, and the core is not reset until ``s_axi_aresetn`` rises.
      - medium
-     - Proposed: the hold is taken from ``clk`` registers alone (both resets
+     - The hold is taken from ``clk`` registers alone (both resets
        asserted for a fixed count of ``clk`` cycles, at least two ``aclk``
        periods) and clears the divider's phase register. The core reset
        does not wait for an ``aclk`` edge while the AXI domain is in reset,
@@ -307,7 +307,7 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        two phases 1 ns apart. A master that aligned to ``axi_phase`` before
        the reset then samples the AXI ports 1 ns off.
      - low
-     - Proposed: when ``s_axi_aresetn`` ends first, the divider stays held
+     - When ``s_axi_aresetn`` ends first, the divider stays held
        until the core reset ends, so its release is timed from ``rst_n``.
        The interface description states that the master takes its phase
        from ``axi_phase`` again after any reset of both.
@@ -325,7 +325,7 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        depending on ``axi_phase``. A testbench written from the interface description fails
        on each.
      - low
-     - Proposed: give each as a count of ``clk`` edges from the edge that
+     - Each is given as a count of ``clk`` edges from the edge that
        samples the reset pin, for both values of ``axi_phase``.
      - AXI protocol checker and result checker set to the stated counts, in
        the bench runs for each reset alone.
@@ -336,7 +336,7 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        the first synchronizer flop has 70 ps, and ``axi_phase`` is an
        unconstrained output.
      - low
-     - Proposed: the specification gives the clock and an asynchronous-input
+     - The specification gives the clock and an asynchronous-input
        bound for ``s_axi_aresetn``, with its written reason, and an output
        delay for ``axi_phase``.
      - Timing sign-off of the port budgets and the check for unconstrained
@@ -348,7 +348,7 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        the gate would pass every ``clk`` pulse and ``aclk`` would run at
        1 GHz.
      - low
-     - Proposed: the divider gate is excluded from the rule, and the
+     - The divider gate is excluded from the rule, and the
        specification says that it passes every second pulse through either
        reset alone.
      - Bench run for ``s_axi_aresetn`` alone, checking that ``aclk`` and
@@ -358,7 +358,7 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        the row pitch is 81 um, which is 37.5 times 2.16 um, so the return
        row's chain pins miss the top's M4 tracks.
      - low
-     - Proposed: a pitch of 38 × 2.16 = 82.08 um, for example a tile of
+     - A pitch of 38 × 2.16 = 82.08 um, for example a tile of
        91.8 × 73.44 um (272 rows of 0.27 um) and an 8.64 um channel.
      - Row pitch and pin offset check of the floorplan.
    * - F12
@@ -366,7 +366,7 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        specification gives 132,399 as the largest entry, so a check of the
        generated table against the stated range fails.
      - low
-     - Proposed: the range is 1024 to 132,649. COSH − COS is then at most
+     - The range is 1024 to 132,649. COSH − COS is then at most
        133,673 and still fits 18 bits.
      - Check of the generated tables against the specification's formulas.
    * - F13
@@ -374,7 +374,7 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        rule of the interface description, so OKAY and SLVERR are both
        allowed.
      - low
-     - Proposed: a read of ``CTRL`` returns zero with OKAY.
+     - A read of ``CTRL`` returns zero with OKAY.
      - Register bench run that reads and writes each address.
 
 The changes to the reset and push rules were reviewed in the same way, from
@@ -387,5 +387,5 @@ timing for K = 3 to 6 against the 25-cycle period. The latency count of 61
 cycles, the insertion split (245 + 350 = 595 ps), the IR-drop split (1.2% +
 1.8% = 3%), the chain hop (0.6 ns of input and of output delay in a 1.0 ns
 period), the tile outline and the block size of about 630 × 160 um all hold,
-apart from the row pitch of F11. The fixes in rows F1 to F13 are proposed and
-not yet in the specification or the interface description.
+apart from the row pitch of F11. The fixes in rows F1 to F13 have been taken
+into the specification and the interface description.
