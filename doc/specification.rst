@@ -201,13 +201,23 @@ stage  work
 =====  ============================================================
 0      the tile's input register
 1      deta, dphi and its fold, nothing else
-2, 3   COSH and COS lookups, pt_a·pt_b, dist
+2      pt_a·pt_b and pt_a + pt_b, dist, both isolation compares
+       (iso ≤ ISO_CUT + deposit, the same test as the floored
+       difference against the cut)
+3      COSH and COS lookups from the registered indices, the cone
+       test and the isolation result
 4      COSH - COS
-5, 6   the 18 × 18 product
-7      shift and saturation, cone, isolation and cut
-8      window compares, key, the two lanes' pairs ordered by key
+5      two 18 × 9 partial products
+6      their sum and the shift by 9
+7      saturation to 24 bits
+8      window compares, key, mass code, the two lanes' pairs
+       ordered by key
 9      two-pair insert into the four window lists
 =====  ============================================================
+
+Each setting switches as candidate 0 of the marked crossing passes the stage
+that reads it: ``QUALITY_MIN`` at stage 1, ``ISO_CUT`` at stage 2,
+``CONE_R2`` at stage 3 and the windows at stage 8.
 
 Stage s of a pair formed at t = n works in cycle t = n + s - 1 and its
 register holds the result at t = n + s. The insert of stage 9 is written at
