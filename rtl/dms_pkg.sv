@@ -5,7 +5,7 @@ package dms_pkg;
   // verilator lint_off UNUSEDSIGNAL
 
   // Sizing
-  parameter int PAIRS_KEPT = 4;
+  parameter int PAIRS_KEPT = 6;
   localparam int WINDOWS = 4;
   localparam int RESULT_WORDS = WINDOWS * PAIRS_KEPT;
 
