@@ -1,0 +1,93 @@
+# Di-muon selector
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+RTL_PACKAGES := rtl/dms_pkg.sv rtl/dms_tables_pkg.sv rtl/dms_top_pkg.sv
+RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+
+# Content stamps
+# A stage depends on the sums of its inputs, not on their dates, because every session lays
+# the checkout anew. $(call stamp,FILES,RECIPE) rewrites the stamp only when a sum, the text of
+# the stage's recipe or the tools change.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(subst ','"'"',$(subst $(newline), ,$(2)))'; echo "$(TOOL_VERSIONS)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+define newline
+
+
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------------------
+# Layout flow of the tile
+# ---------------------------------------------------------------------------------------
+
+# The tile's sources are those that sign-off judges, in the order of its design file.
+TILE := build/dms_tile
+TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dms_tile.json"))["files"]))')
+TILE_SDC := $(sort $(wildcard constraints/dms_tile.*.sdc))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) flow/dms_tile/setup.tcl tools/laypnr_stage.tcl
+
+.PHONY: tile-synth tile-floorplan tile-global tile-placed tile-eqcheck tile-layout-check tile-ci
+
+tile-synth: $(TILE)/synth.v
+tile-floorplan: $(TILE)/floorplan.odb
+tile-global: $(TILE)/global.odb
+tile-placed: $(TILE)/placed.odb
+tile-eqcheck: $(TILE)/eqcheck/pass
+tile-layout-check: $(TILE)/global.layout-check
+
+# CI: synthesis, floorplan and global placement with the scan chains, the floorplan and scan
+# check, and the proof of the placed netlist against the RTL. Sign-off's early run reads
+# $(TILE)/global.def.
+tile-ci: tile-layout-check tile-eqcheck
+
+$(TILE)/synth.sha: FORCE
+	$(call stamp,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(value synthesize))
+
+$(TILE)/synth.v: $(TILE)/synth.sha
+	rm -rf $(TILE)/synth_stages
+	$(call synthesize,dms_tile,constraints/dms_tile.func.sdc,$(TILE),rst_n,,$(TILE_RTL))
+
+$(TILE)/floorplan.sha: $(TILE)/synth.v FORCE
+	$(call stamp,$< $(TILE_SDC) $(FLOW_LIB) flow/dms_tile/floorplan.tcl flow/dms_tile/pdn.tcl flow/scan/swap.tcl,$(value layout_stage))
+
+$(TILE)/floorplan.odb: $(TILE)/floorplan.sha
+	$(call layout_stage,flow/dms_tile/floorplan.tcl,$(TILE)/floorplan.log,power_grid)
+
+$(TILE)/global.sha: $(TILE)/floorplan.odb FORCE
+	$(call stamp,$< $(TILE_SDC) $(FLOW_LIB) flow/dms_tile/place.tcl flow/scan/stitch.tcl,$(value layout_stage))
+
+$(TILE)/global.odb: $(TILE)/global.sha
+	$(call layout_stage,flow/dms_tile/place.tcl,$(TILE)/global.log,clocked timed)
+
+$(TILE)/placed.sha: $(TILE)/global.odb FORCE
+	$(call stamp,$< $(TILE_SDC) $(FLOW_LIB) flow/dms_tile/place_detail.tcl,$(value layout_stage))
+
+$(TILE)/placed.odb: $(TILE)/placed.sha
+	$(call layout_stage,flow/dms_tile/place_detail.tcl,$(TILE)/placed.log,placement power_grid clocked timed)
+
+$(TILE)/eqcheck.sha: $(TILE)/global.odb FORCE
+	$(call stamp,$< $(TILE)/synth.v $(TILE_RTL) tools/eqcheck_candidate.tcl,$(value equivalence))
+
+$(TILE)/eqcheck/pass: $(TILE)/eqcheck.sha
+	$(call equivalence,dms_tile,$(TILE)/global.odb,$(TILE)/synth_stages,$(TILE)/eqcheck,$(TILE_RTL),rst_n)
+	touch $@
+
+$(TILE)/layout-check.sha: $(TILE)/global.odb FORCE
+	$(call stamp,$(TILE)/global.def scripts/check_floorplan.tcl flow/dms_tile/setup.tcl signoff/dms_tile.limits.toml)
+
+$(TILE)/global.layout-check: $(TILE)/layout-check.sha
+	BLOCK=dms_tile DEF=$(TILE)/global.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(TILE)/global.layout-check.log 2>&1 || { tail -20 $(TILE)/global.layout-check.log; exit 1; }
+	tail -3 $(TILE)/global.layout-check.log
+	touch $@

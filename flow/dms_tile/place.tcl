@@ -1,0 +1,26 @@
+source flow/dms_tile/setup.tcl
+
+open_stage floorplan
+read_sdc $sdc
+
+# First placement
+global_placement -density 0.65
+
+source flow/scan/stitch.tcl
+
+# Port buffers
+# Every port gets a buffer of its own at its pin, so the neighbours see one known load and
+# drive on each pin, and the timing views do not depend on the logic inside.
+buffer_ports -inputs -outputs
+
+# Timing-driven placement with the chains in
+global_placement -timing_driven -incremental -density 0.65
+
+check_constraints $build/global.constraints.rpt
+check_supplies
+check_macros
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+save_stage global

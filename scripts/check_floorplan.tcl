@@ -1,0 +1,273 @@
+# Floorplan and scan check of a placed block and its flow settings; BLOCK and DEF name them.
+
+set block_name $::env(BLOCK)
+set def $::env(DEF)
+
+# Targets
+set targets {
+    dms_tile {
+        utilization_max 0.58
+        aspect 1.25
+        aspect_tolerance 0.03
+        row_group 8
+        west {in_* scan_in*}
+        east {out_* scan_out*}
+        north {clk rst_n scan_en tile_index*}
+        edge_layer M4
+        north_layer M5
+        chains 4
+        chain_balance 0.05
+        chain_backstep 0.2
+    }
+}
+set target [dict get $targets $block_name]
+
+set failures 0
+proc fail {text} {
+    global failures
+    puts "FAIL $text"
+    incr failures
+}
+proc pass {text} {
+    puts "pass $text"
+}
+
+# Flow settings
+proc setting {file name} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line "^set $name (.*)$" $text -> value]} {
+        error "no setting $name in $file"
+    }
+    return [string trim $value]
+}
+set setup flow/$block_name/setup.tcl
+set limits signoff/$block_name.limits.toml
+set handle [open $limits]
+set limits_text [read $handle]
+close $handle
+regexp -line {^top_layer = "(\w+)"} $limits_text -> top_layer
+regexp -line {^top_supply_layer = "(\w+)"} $limits_text -> top_supply_layer
+
+set signal_layers [setting $setup signal_layers]
+set clock_layers [setting $setup clock_layers]
+foreach {kind range} [list signal $signal_layers clock $clock_layers] {
+    set highest [lindex [split $range -] 1]
+    if {$highest ne $top_layer} {
+        fail "routing: $kind layers $range end on $highest, not on the top layer $top_layer"
+    } else {
+        pass "routing: $kind layers $range"
+    }
+}
+set supply_layer [setting $setup supply_pin_layer]
+if {$supply_layer ne $top_supply_layer} {
+    fail "routing: supply pins on $supply_layer, not on $top_supply_layer"
+}
+set chain_setting [setting $setup scan_chains]
+if {$chain_setting != [dict get $target chains]} {
+    fail "scan: the flow builds $chain_setting chains, not [dict get $target chains]"
+}
+
+# Design
+set kit $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $kit/asap7_tech_1x_201209.lef
+read_lef $kit/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $kit/asap7sc7p5t_28_R_1x_220121a.lef
+read_def $def
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+proc um {value} { ord::dbu_to_microns $value }
+
+# Outline
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {abs($aspect - [dict get $target aspect]) > [dict get $target aspect_tolerance]} {
+    fail "outline: core aspect [format %.3f $aspect], not [dict get $target aspect]"
+} else {
+    pass "outline: core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um, aspect [format %.3f $aspect]"
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set die_rows [expr {double([$die dy]) / $row_height}]
+if {fmod($die_rows, [dict get $target row_group]) != 0} {
+    fail "outline: die height of [format %.2f $die_rows] rows is no multiple of [dict get $target row_group]"
+}
+
+# Utilization and keep-outs
+set cell_area 0
+set outside 0
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {![$inst isPlaced]} {
+        incr unplaced
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        incr outside
+    }
+}
+set utilization [expr {$cell_area / ([$core dx] * double([$core dy]))}]
+if {$utilization > [dict get $target utilization_max]} {
+    fail "utilization: [format %.1f [expr {100 * $utilization}]]% over [format %.0f [expr {100 * [dict get $target utilization_max]}]]%"
+} else {
+    pass "utilization: [format %.1f [expr {100 * $utilization}]]%"
+}
+if {$unplaced} { fail "placement: $unplaced cells unplaced" }
+if {$outside} { fail "keep-outs: $outside cells outside the core" } else { pass "keep-outs: every cell inside the core" }
+foreach blockage [$block getBlockages] {
+    fail "keep-outs: a placement blockage that the floorplan does not plan"
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] ni {R0 MX MY R180}} {
+        fail "macros: [$inst getName] is turned ([$inst getOrient])"
+    }
+}
+
+# Pins
+proc pin_shape {bterm} {
+    set pin [lindex [$bterm getBPins] 0]
+    if {$pin eq ""} { return {} }
+    set box [lindex [$pin getBoxes] 0]
+    list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+proc edge_of {shape die} {
+    lassign $shape layer x0 y0 x1 y1
+    if {$x0 == [$die xMin]} { return west }
+    if {$x1 == [$die xMax]} { return east }
+    if {$y1 == [$die yMax]} { return north }
+    if {$y0 == [$die yMin]} { return south }
+    return inside
+}
+set edges {west east north}
+set bad_pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $top_supply_layer} {
+                    fail "pins: supply $name has a shape on [[$box getTechLayer] getName]"
+                    incr bad_pins
+                }
+            }
+        }
+        continue
+    }
+    set shape [pin_shape $bterm]
+    if {$shape eq ""} { fail "pins: $name is not placed"; incr bad_pins; continue }
+    set side ""
+    foreach edge $edges {
+        foreach pattern [dict get $target $edge] {
+            if {[string match $pattern $name]} { set side $edge }
+        }
+    }
+    set layer [dict get $target [expr {$side eq "north" ? "north_layer" : "edge_layer"}]]
+    if {$side eq ""} { fail "pins: $name has no planned edge"; incr bad_pins; continue }
+    if {[edge_of $shape $die] ne $side} { fail "pins: $name is on the [edge_of $shape $die] edge, not $side"; incr bad_pins }
+    if {[lindex $shape 0] ne $layer} { fail "pins: $name is on [lindex $shape 0], not $layer"; incr bad_pins }
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regsub {^in_} $name out_ twin] && ![regsub {^scan_in} $name scan_out twin]} continue
+    set other [$block findBTerm $twin]
+    if {$other eq "NULL"} { fail "pins: $name has no twin $twin"; incr bad_pins; continue }
+    lassign [pin_shape $bterm] layer x0 y0 x1 y1
+    lassign [pin_shape $other] other_layer ox0 oy0 ox1 oy1
+    if {$layer ne $other_layer || $y0 != $oy0 || $y1 != $oy1} {
+        fail "pins: $twin is at [um $oy0] on $other_layer, $name at [um $y0] on $layer"
+        incr bad_pins
+    }
+}
+if {!$bad_pins} { pass "pins: sides, layers and matched offsets of [llength [$block getBTerms]] ports" }
+
+# Routing layers
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set high_wires 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { incr high_wires }
+    }
+}
+if {$high_wires} { fail "routing: $high_wires wire shapes above $top_layer" } else { pass "routing: no wire above $top_layer" }
+
+# Scan chains
+set flops [lmap inst [$block getInsts] { if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { set inst } else continue }]
+set plain [lmap flop $flops { if {[$flop findITerm SI] eq "NULL"} { $flop getName } else continue }]
+if {[llength $plain]} { fail "scan: [llength $plain] flops without scan input, first [lindex $plain 0]" }
+# The scan inputs and ports that a net reaches, through the buffers and inverters that
+# repair may have put in.
+proc scan_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[scan_loads [$output getNet]]
+                }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] { lappend found $bterm }
+    return $found
+}
+
+set seen {}
+set lengths {}
+set backsteps {}
+for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set end [$block findBTerm scan_out\[$chain\]]
+    set length 0
+    set previous_x -1
+    set westward 0
+    while 1 {
+        set loads [scan_loads $net]
+        set next [lmap load $loads { if {[string match *dbInst* $load]} { set load } else continue }]
+        if {[llength $next] != 1} { break }
+        set flop [lindex $next 0]
+        if {[dict exists $seen [$flop getName]]} { fail "scan: [$flop getName] is on two chains"; break }
+        dict set seen [$flop getName] $chain
+        incr length
+        lassign [$flop getLocation] x y
+        if {$previous_x >= 0 && $previous_x - $x > $westward} { set westward [expr {$previous_x - $x}] }
+        set previous_x $x
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {[llength $next] > 1} { fail "scan: chain $chain forks after $length flops" }
+    if {[lsearch $loads $end] < 0} {
+        fail "scan: chain $chain does not reach scan_out\[$chain\] after $length flops"
+    }
+    if {$westward > [dict get $target chain_backstep] * [$core dx]} {
+        fail "scan: chain $chain steps back west by [format %.1f [um $westward]] um"
+    }
+    lappend lengths $length
+    lappend backsteps [format %.1f [um $westward]]
+}
+set on_chains [dict size $seen]
+if {$on_chains != [llength $flops]} { fail "scan: [expr {[llength $flops] - $on_chains}] flops on no chain" }
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest - $shortest > max(1, [dict get $target chain_balance] * $longest)} {
+    fail "scan: chains of $lengths flops are out of balance"
+} elseif {$on_chains == [llength $flops]} {
+    pass "scan: chains of $lengths flops, every flop on one, steps back west at most $backsteps um"
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+}
+puts "check_floorplan: pass"
