@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS (0.63 V,
+100 °C) with 5% OCV and the specification's uncertainty, in ps; hold is at
+FF once a clock tree exists. Area is the cell area without fill, in um².
+The records beside this file give the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - `tile-synthesis-k`_
+     - dms_tile
+     - synthesis at K = 3, 4, 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,322 / 13,341 / 16,289
+     - n/a
+   * - `tile-placed-1`_
+     - dms_tile
+     - detailed placement, ideal clocks
+     - +47.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 16,895 synthesized
+     - 2,397.6 synthesized, 52.4% placed
+
+.. _tile-synthesis-k: tile-synthesis-k.rst
+.. _tile-placed-1: tile-placed-1.rst

@@ -1,0 +1,59 @@
+# dms_top: the control top with its twelve tiles
+include = "signoff/dms_top.limits.toml"
+design = "designs/dms_top.json"
+
+[files]
+synth = "build/dms_top/synth.v"
+def = "build/dms_top/final.def"
+gds = "build/dms_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dms_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dms_top.shift.sdc"]
+
+# The hardened tile, by the views written from its routed layout
+[[macro]]
+name = "dms_tile"
+lef = "build/dms_tile_views/dms_tile.lef"
+gds = "build/dms_tile/final.gds"
+lib = { slow = "build/dms_tile_views/dms_tile.ss.lib", typical = "build/dms_tile_views/dms_tile.tt.lib", fast = "build/dms_tile_views/dms_tile.ff.lib" }
+
+# Ports the limits leave open
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "axi_phase"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.0]
+
+# s_axi_aresetn may be released while aclk is stopped, so it is taken into clk by a
+# two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["s_axi_aresetn"]
+reason = "the AXI reset can change while aclk is stopped, when no aclk edge times it"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops of the control strip are swapped in after the floorplan and stitched after global placement"
