@@ -20,6 +20,20 @@ STAGE_SCRIPT=$(1) STAGE_CHECKS="$(3)" laypnr -threads $(LAYOUT_THREADS) -no_spla
 grep -E 'The run ends' $(2)
 endef
 
+# Layout stage with the slow and fast corners loaded: $(call layout_stage_corners,SCRIPT,LOG,CHECKS[,ALLOW])
+# laypnr's end checks of clocks and constraints name no corner, which --no-guess stops at
+# (STA-1556); both checks read the same at every corner, so the first, the slow one, serves.
+# ALLOW adds the codes of a stage's own.
+LAYOUT_CORNERS_ALLOW := STA-1556
+define layout_stage_corners
+STAGE_SCRIPT=$(1) STAGE_CHECKS="$(3)" laypnr -threads $(LAYOUT_THREADS) -no_splash --no-guess --allow $(LAYOUT_CORNERS_ALLOW)$(if $(4),$(comma)$(4)) --run-record $(basename $(2)).run.json -exit tools/laypnr_stage.tcl > $(2) 2>&1 || { grep -E 'ERROR|Error|Check|The run ends' $(2) | tail -20; exit 1; }
+grep -E 'The run ends' $(2)
+endef
+
+# The technology LEF sets density windows on M5 and Pad, for which the router has no step
+# (DRT-9890). The kit's KLayout deck has no density rule, and no stage adds metal fill.
+LAYOUT_ROUTE_ALLOW := DRT-9890
+
 # Equivalence of a stage's netlist with the RTL: $(call equivalence,TOP,STAGE_DB,STAGES_DIR,WORK,SOURCES,RESETS)
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below. Scan is held off and the scan outputs, which the
