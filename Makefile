@@ -38,12 +38,19 @@ TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 TILE_SDC := $(sort $(wildcard constraints/dms_tile.*.sdc))
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) flow/dms_tile/setup.tcl tools/laypnr_stage.tcl
 
-.PHONY: tile-synth tile-floorplan tile-global tile-placed tile-eqcheck tile-layout-check tile-ci
+.PHONY: tile-synth tile-floorplan tile-global tile-placed tile-clock tile-routed tile-eco tile-final tile-gds tile-picture
+.PHONY: tile-eqcheck tile-layout-check tile-ci
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-global: $(TILE)/global.odb
 tile-placed: $(TILE)/placed.odb
+tile-clock: $(TILE)/clock.odb
+tile-routed: $(TILE)/routed.odb
+tile-eco: $(TILE)/eco.odb
+tile-final: $(TILE)/final.odb
+tile-gds: $(TILE)/final.gds
+tile-picture: $(TILE)/final.png
 tile-eqcheck: $(TILE)/eqcheck/pass
 tile-layout-check: $(TILE)/global.layout-check
 
@@ -77,6 +84,53 @@ $(TILE)/placed.sha: $(TILE)/global.odb FORCE
 $(TILE)/placed.odb: $(TILE)/placed.sha
 	$(call layout_stage,flow/dms_tile/place_detail.tcl,$(TILE)/placed.log,placement power_grid clocked timed)
 
+$(TILE)/clock.sha: $(TILE)/placed.odb FORCE
+	$(call stamp,$< $(TILE_SDC) $(FLOW_LIB) flow/dms_tile/clock.tcl,$(value layout_stage_corners))
+
+$(TILE)/clock.odb: $(TILE)/clock.sha
+	$(call layout_stage_corners,flow/dms_tile/clock.tcl,$(TILE)/clock.log,placement power_grid clocked timed setup hold limits)
+
+$(TILE)/routed.sha: $(TILE)/clock.odb FORCE
+	$(call stamp,$< $(TILE_SDC) $(FLOW_LIB) flow/dms_tile/route.tcl,$(value layout_stage_corners))
+
+$(TILE)/routed.odb: $(TILE)/routed.sha
+	$(call layout_stage_corners,flow/dms_tile/route.tcl,$(TILE)/routed.log,placement power_grid routed route_violations clocked timed,$(LAYOUT_ROUTE_ALLOW))
+
+# The ECO stage runs on every build: it repairs what routing left, routes the nets that it
+# touched again, and passes the routed database on unchanged when nothing is left.
+$(TILE)/eco.sha: $(TILE)/routed.odb FORCE
+	$(call stamp,$< $(TILE)/routed.spef $(TILE_SDC) $(FLOW_LIB) flow/dms_tile/eco.tcl,$(value layout_stage_corners))
+
+$(TILE)/eco.odb: $(TILE)/eco.sha
+	$(call layout_stage_corners,flow/dms_tile/eco.tcl,$(TILE)/eco.log,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW))
+
+$(TILE)/final.sha: $(TILE)/eco.odb FORCE
+	$(call stamp,$< $(TILE_SDC) $(FLOW_LIB) flow/dms_tile/finish.tcl,$(value layout_stage_corners))
+
+$(TILE)/final.odb: $(TILE)/final.sha
+	$(call layout_stage_corners,flow/dms_tile/finish.tcl,$(TILE)/final.log,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW))
+
+# GDS and picture
+# The final DEF is streamed with the kit's cell layouts, by the platform's layer map.
+PYTHON_EXE ?= python3
+KIT := $(FLOW_HOME)/platforms/asap7
+TILE_GDS_VIEWS := --tech $(KIT)/KLayout/asap7.lyt \
+	--lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	--cells $(foreach vt,L R,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE)/gds.sha: $(TILE)/final.odb FORCE
+	$(call stamp,$(TILE)/final.def scripts/def2gds.py,$(TILE_GDS_VIEWS))
+
+$(TILE)/final.gds: $(TILE)/gds.sha
+	$(PYTHON_EXE) scripts/def2gds.py $(TILE)/final.def $@ $(TILE_GDS_VIEWS) > $(TILE)/gds.log 2>&1 || { tail -5 $(TILE)/gds.log; exit 1; }
+	cat $(TILE)/gds.log
+
+$(TILE)/picture.sha: $(TILE)/final.gds FORCE
+	$(call stamp,$< scripts/layout_picture.py)
+
+$(TILE)/final.png: $(TILE)/picture.sha
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(TILE)/final.gds $@
+
 $(TILE)/eqcheck.sha: $(TILE)/global.odb FORCE
 	$(call stamp,$< $(TILE)/synth.v $(TILE_RTL) tools/eqcheck_candidate.tcl,$(value equivalence))
 
@@ -91,3 +145,9 @@ $(TILE)/global.layout-check: $(TILE)/layout-check.sha
 	BLOCK=dms_tile DEF=$(TILE)/global.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(TILE)/global.layout-check.log 2>&1 || { tail -20 $(TILE)/global.layout-check.log; exit 1; }
 	tail -3 $(TILE)/global.layout-check.log
 	touch $@
+
+# ---------------------------------------------------------------------------------------
+# Tile views and the top
+# ---------------------------------------------------------------------------------------
+
+include flow/dms_top/rules.mk

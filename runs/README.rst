@@ -40,5 +40,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 16,895 synthesized
      - 2,397.6 synthesized, 52.4% placed
 
+   * - `tile-routed-1`_
+     - dms_tile
+     - routed, filled, GDS
+     - +33.7
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 router, stock-only deck markers
+     - 18,545 placed
+     - 2,796.6, 53.7% of the core
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
+.. _tile-routed-1: tile-routed-1.rst
