@@ -15,12 +15,13 @@ foreach gate [get_cells -filter "ref_name =~ ICGx*_R"] {
 }
 
 # Outline
-# The core is 1.25 times the synthesized cell area over 58%, at 1.25:1. The first synthesis
-# gave 2,392 um2, so the core is 5,155 um2, here 81.0 x 64.8 um. Its width is an odd multiple
-# of 0.216 um and its height a multiple of eight rows, so that the die's M5 tracks mirror
-# onto themselves and the row pitch at the top stays a multiple of 2.16 um.
-set core_sites 1500
-set core_rows 240
+# The first routed tile held 2,797 um2 of cells, at 53.7% of a core sized from its synthesis.
+# For 58% the core needs at least 4,822 um2, and on the grid at 1.25:1 it is 78.4 x 62.6 um
+# (4,911 um2). Its width is an odd multiple of 0.216 um and its height a multiple of eight
+# rows, so that the die's M5 tracks mirror onto themselves and the row pitch at the top stays
+# a multiple of 2.16 um.
+set core_sites 1452
+set core_rows 232
 set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t -sites $core_sites -rows $core_rows -core_space $core_margin
 source $kit_dir/openRoad/make_tracks.tcl
