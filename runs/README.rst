@@ -51,6 +51,18 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,545 placed
      - 2,796.6, 53.7% of the core
 
+   * - `tile-routed-2`_
+     - dms_tile
+     - routed on the resized outline
+     - +25.7
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 router
+     - 18,377 placed
+     - 2,793.1, 57.4% of the core
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
+.. _tile-routed-2: tile-routed-2.rst
