@@ -11,6 +11,10 @@ gatesyn --run-record $(3)/synth.run.json tools/synth.tcl $(1) $(2) $(3) "$(4)" "
 grep -E 'FLOW-040|^cells|^registers|^area|worst slack' $(3)/synth.log
 endef
 
+# Scripts of this folder that the stages run, for the stamps of the stages that use them
+LAYOUT_RUNNER := tools/laypnr_stage.tcl
+EQUIVALENCE_SCRIPTS := tools/eqcheck_candidate.tcl
+
 # Layout stage: $(call layout_stage,SCRIPT,LOG,CHECKS)
 # laypnr ends with the checks named; --no-guess stops at a constraint that matches nothing
 # and at anything else it would default or guess.
