@@ -36,10 +36,10 @@ FORCE:
 TILE := build/dms_tile
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dms_tile.json"))["files"]))')
 TILE_SDC := $(sort $(wildcard constraints/dms_tile.*.sdc))
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) flow/dms_tile/setup.tcl tools/laypnr_stage.tcl
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) flow/dms_tile/setup.tcl $(LAYOUT_RUNNER)
 
 .PHONY: tile-synth tile-floorplan tile-global tile-placed tile-clock tile-routed tile-eco tile-final tile-gds tile-picture
-.PHONY: tile-eqcheck tile-layout-check tile-ci
+.PHONY: tile-equivalence tile-layout-check tile-ci
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
@@ -51,13 +51,13 @@ tile-eco: $(TILE)/eco.odb
 tile-final: $(TILE)/final.odb
 tile-gds: $(TILE)/final.gds
 tile-picture: $(TILE)/final.png
-tile-eqcheck: $(TILE)/eqcheck/pass
+tile-equivalence: $(TILE)/equivalence/pass
 tile-layout-check: $(TILE)/global.layout-check
 
 # CI: synthesis, floorplan and global placement with the scan chains, the floorplan and scan
 # check, and the proof of the placed netlist against the RTL. Sign-off's early run reads
 # $(TILE)/global.def.
-tile-ci: tile-layout-check tile-eqcheck
+tile-ci: tile-layout-check tile-equivalence
 
 $(TILE)/synth.sha: FORCE
 	$(call stamp,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(value synthesize))
@@ -131,11 +131,11 @@ $(TILE)/picture.sha: $(TILE)/final.gds FORCE
 $(TILE)/final.png: $(TILE)/picture.sha
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(TILE)/final.gds $@
 
-$(TILE)/eqcheck.sha: $(TILE)/global.odb FORCE
-	$(call stamp,$< $(TILE)/synth.v $(TILE_RTL) tools/eqcheck_candidate.tcl,$(value equivalence))
+$(TILE)/equivalence.sha: $(TILE)/global.odb FORCE
+	$(call stamp,$< $(TILE)/synth.v $(TILE_RTL) $(EQUIVALENCE_SCRIPTS),$(value equivalence))
 
-$(TILE)/eqcheck/pass: $(TILE)/eqcheck.sha
-	$(call equivalence,dms_tile,$(TILE)/global.odb,$(TILE)/synth_stages,$(TILE)/eqcheck,$(TILE_RTL),rst_n)
+$(TILE)/equivalence/pass: $(TILE)/equivalence.sha
+	$(call equivalence,dms_tile,$(TILE)/global.odb,$(TILE)/synth_stages,$(TILE)/equivalence,$(TILE_RTL),rst_n)
 	touch $@
 
 $(TILE)/layout-check.sha: $(TILE)/global.odb FORCE
