@@ -18,3 +18,11 @@ define top_layout_stage
 STAGE_SCRIPT=$(1) STAGE_CHECKS="$(3)" laypnr -threads $(LAYOUT_THREADS) -no_splash --no-guess --allow $(TOP_LAYOUT_ALLOW) --run-record $(basename $(2)).run.json -exit tools/laypnr_top_stage.tcl > $(2) 2>&1 || { grep -E 'ERROR|Error|Check|The run ends' $(2) | tail -20; exit 1; }
 grep -E 'The run ends' $(2)
 endef
+
+# Top stage with the slow and fast corners loaded: $(call top_layout_stage_corners,SCRIPT,LOG,CHECKS[,ALLOW])
+# As top_layout_stage, with the corners' note on the end checks (see tools.mk) and a stage's
+# own codes.
+define top_layout_stage_corners
+STAGE_SCRIPT=$(1) STAGE_CHECKS="$(3)" laypnr -threads $(LAYOUT_THREADS) -no_splash --no-guess --allow $(TOP_LAYOUT_ALLOW),$(LAYOUT_CORNERS_ALLOW)$(if $(4),$(comma)$(4)) --run-record $(basename $(2)).run.json -exit tools/laypnr_top_stage.tcl > $(2) 2>&1 || { grep -E 'ERROR|Error|Check|The run ends' $(2) | tail -20; exit 1; }
+grep -E 'The run ends' $(2)
+endef
