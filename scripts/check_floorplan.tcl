@@ -19,6 +19,21 @@ set targets {
         chain_balance 0.05
         chain_backstep 0.2
     }
+    dms_top {
+        die_max {630 165}
+        strip_width 24
+        tile dms_tile
+        tile_lef build/dms_tile_views/dms_tile.lef
+        columns 6
+        channel_max 12
+        row_pitch_step 2.16
+        west {*}
+        east {}
+        north {}
+        edge_layer M4
+        chains 4
+        chain_balance 0.05
+    }
 }
 set target [dict get $targets $block_name]
 
@@ -74,6 +89,10 @@ set kit $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $kit/asap7_tech_1x_201209.lef
 read_lef $kit/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $kit/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $kit/asap7sc7p5t_28_SL_1x_220121a.lef
+if {[dict exists $target tile_lef]} {
+    read_lef [dict get $target tile_lef]
+}
 read_def $def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -82,16 +101,100 @@ proc um {value} { ord::dbu_to_microns $value }
 # Outline
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($aspect - [dict get $target aspect]) > [dict get $target aspect_tolerance]} {
-    fail "outline: core aspect [format %.3f $aspect], not [dict get $target aspect]"
-} else {
-    pass "outline: core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um, aspect [format %.3f $aspect]"
+if {[dict exists $target aspect]} {
+    set aspect [expr {double([$core dx]) / [$core dy]}]
+    if {abs($aspect - [dict get $target aspect]) > [dict get $target aspect_tolerance]} {
+        fail "outline: core aspect [format %.3f $aspect], not [dict get $target aspect]"
+    } else {
+        pass "outline: core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um, aspect [format %.3f $aspect]"
+    }
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set die_rows [expr {double([$die dy]) / $row_height}]
-if {fmod($die_rows, [dict get $target row_group]) != 0} {
-    fail "outline: die height of [format %.2f $die_rows] rows is no multiple of [dict get $target row_group]"
+if {[dict exists $target row_group]} {
+    set die_rows [expr {double([$die dy]) / $row_height}]
+    if {fmod($die_rows, [dict get $target row_group]) != 0} {
+        fail "outline: die height of [format %.2f $die_rows] rows is no multiple of [dict get $target row_group]"
+    }
+}
+
+# Tiles, strip and channels
+# Two rows of tiles: the forward row on top, upright, the return row below it, mirrored
+# about the vertical axis. The strip is the core west of the tiles. Channels lie between
+# neighbours in a row, between the rows, north of the forward row and east of both.
+if {[dict exists $target tile]} {
+    lassign [dict get $target die_max] die_width_max die_height_max
+    if {[um [$die dx]] > $die_width_max || [um [$die dy]] > $die_height_max} {
+        fail "outline: die [um [$die dx]] x [um [$die dy]] um, over $die_width_max x $die_height_max"
+    } else {
+        pass "outline: die [um [$die dx]] x [um [$die dy]] um"
+    }
+    set tiles [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne [dict get $target tile]} continue
+        set inst
+    }]
+    set top_y [tcl::mathfunc::max {*}[lmap tile $tiles { [$tile getBBox] yMin }]]
+    set forward {}
+    set return {}
+    foreach tile [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $tiles] {
+        if {[[$tile getBBox] yMin] == $top_y} { lappend forward $tile } else { lappend return $tile }
+    }
+    set columns [dict get $target columns]
+    if {[llength $forward] != $columns || [llength $return] != $columns} {
+        fail "tiles: [llength $forward] in the forward row and [llength $return] in the return row, not $columns each"
+    }
+    set bad_tiles 0
+    foreach row [list $forward $return] orientation {R0 MY} {
+        foreach tile $row {
+            if {[$tile getOrient] ne $orientation} {
+                fail "tiles: [$tile getName] is [$tile getOrient], not $orientation in its row"
+                incr bad_tiles
+            }
+            if {[[$tile getBBox] yMin] != [[[lindex $row 0] getBBox] yMin]} {
+                fail "tiles: [$tile getName] is off its row"
+                incr bad_tiles
+            }
+        }
+    }
+    if {!$bad_tiles} { pass "tiles: two rows of $columns, forward R0 and return MY" }
+
+    set channel_max [ord::microns_to_dbu [dict get $target channel_max]]
+    set channels {}
+    foreach row [list $forward $return] {
+        foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+            lappend channels [list "between [$west getName] and [$east getName]" [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+        }
+        lappend channels [list "east of [[lindex $row end] getName]" [expr {[$core xMax] - [[[lindex $row end] getBBox] xMax]}]]
+    }
+    set return_top [[[lindex $return 0] getBBox] yMax]
+    set forward_top [[[lindex $forward 0] getBBox] yMax]
+    lappend channels [list "between the rows" [expr {$top_y - $return_top}]]
+    lappend channels [list "north of the forward row" [expr {[$core yMax] - $forward_top}]]
+    set widest 0
+    foreach channel $channels {
+        lassign $channel where width
+        if {$width > $channel_max || $width < 0} {
+            fail "channels: [um $width] um $where, over [um $channel_max] um"
+        }
+        set widest [expr {max($widest, $width)}]
+    }
+    if {$widest <= $channel_max} { pass "channels: at most [um $widest] um" }
+
+    set pitch [expr {$top_y - [[[lindex $return 0] getBBox] yMin]}]
+    set step [ord::microns_to_dbu [dict get $target row_pitch_step]]
+    if {$pitch % $step} {
+        fail "outline: row pitch [um $pitch] um is no multiple of [um $step] um"
+    } else {
+        pass "outline: row pitch [um $pitch] um, [expr {$pitch / $step}] x [um $step] um"
+    }
+
+    set strip [expr {[tcl::mathfunc::min {*}[lmap tile $tiles { [$tile getBBox] xMin }]] - [$core xMin]}]
+    set strip_width [ord::microns_to_dbu [dict get $target strip_width]]
+    set strip_grid [ord::microns_to_dbu 0.432]
+    if {$strip < $strip_width || $strip >= $strip_width + $strip_grid} {
+        fail "outline: strip [um $strip] um wide, not [dict get $target strip_width] um on the 0.432 um grid"
+    } else {
+        pass "outline: strip [um $strip] um wide"
+    }
 }
 
 # Utilization and keep-outs
@@ -112,10 +215,12 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {$cell_area / ([$core dx] * double([$core dy]))}]
-if {$utilization > [dict get $target utilization_max]} {
-    fail "utilization: [format %.1f [expr {100 * $utilization}]]% over [format %.0f [expr {100 * [dict get $target utilization_max]}]]%"
-} else {
-    pass "utilization: [format %.1f [expr {100 * $utilization}]]%"
+if {[dict exists $target utilization_max]} {
+    if {$utilization > [dict get $target utilization_max]} {
+        fail "utilization: [format %.1f [expr {100 * $utilization}]]% over [format %.0f [expr {100 * [dict get $target utilization_max]}]]%"
+    } else {
+        pass "utilization: [format %.1f [expr {100 * $utilization}]]%"
+    }
 }
 if {$unplaced} { fail "placement: $unplaced cells unplaced" }
 if {$outside} { fail "keep-outs: $outside cells outside the core" } else { pass "keep-outs: every cell inside the core" }
@@ -172,6 +277,7 @@ foreach bterm [$block getBTerms] {
     if {[lindex $shape 0] ne $layer} { fail "pins: $name is on [lindex $shape 0], not $layer"; incr bad_pins }
 }
 foreach bterm [$block getBTerms] {
+    if {![llength [dict get $target east]]} break
     set name [$bterm getName]
     if {![regsub {^in_} $name out_ twin] && ![regsub {^scan_in} $name scan_out twin]} continue
     set other [$block findBTerm $twin]
@@ -183,7 +289,10 @@ foreach bterm [$block getBTerms] {
         incr bad_pins
     }
 }
-if {!$bad_pins} { pass "pins: sides, layers and matched offsets of [llength [$block getBTerms]] ports" }
+if {!$bad_pins} {
+    set judged [expr {[llength [dict get $target east]] ? "sides, layers and matched offsets" : "sides and layers"}]
+    pass "pins: $judged of [llength [$block getBTerms]] ports"
+}
 
 # Routing layers
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
@@ -202,15 +311,17 @@ if {$high_wires} { fail "routing: $high_wires wire shapes above $top_layer" } el
 set flops [lmap inst [$block getInsts] { if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { set inst } else continue }]
 set plain [lmap flop $flops { if {[$flop findITerm SI] eq "NULL"} { $flop getName } else continue }]
 if {[llength $plain]} { fail "scan: [llength $plain] flops without scan input, first [lindex $plain 0]" }
-# The scan inputs and ports that a net reaches, through the buffers and inverters that
-# repair may have put in.
+# The scan inputs, ports and block pins that a net reaches, through the buffers and
+# inverters that repair may have put in.
 proc scan_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
+        if {[[$inst getMaster] isBlock]} {
+            if {[string match scan_in* [[$iterm getMTerm] getName]]} { lappend found $iterm }
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found $inst
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
             foreach output [$inst getITerms] {
@@ -224,46 +335,98 @@ proc scan_loads {net} {
     return $found
 }
 
-set seen {}
-set lengths {}
-set backsteps {}
-for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
-    set net [[$block findBTerm scan_in\[$chain\]] getNet]
-    set end [$block findBTerm scan_out\[$chain\]]
-    set length 0
-    set previous_x -1
-    set westward 0
-    while 1 {
-        set loads [scan_loads $net]
-        set next [lmap load $loads { if {[string match *dbInst* $load]} { set load } else continue }]
-        if {[llength $next] != 1} { break }
-        set flop [lindex $next 0]
-        if {[dict exists $seen [$flop getName]]} { fail "scan: [$flop getName] is on two chains"; break }
-        dict set seen [$flop getName] $chain
-        incr length
-        lassign [$flop getLocation] x y
-        if {$previous_x >= 0 && $previous_x - $x > $westward} { set westward [expr {$previous_x - $x}] }
-        set previous_x $x
-        set net [[$flop findITerm QN] getNet]
-    }
-    if {[llength $next] > 1} { fail "scan: chain $chain forks after $length flops" }
-    if {[lsearch $loads $end] < 0} {
-        fail "scan: chain $chain does not reach scan_out\[$chain\] after $length flops"
-    }
-    if {$westward > [dict get $target chain_backstep] * [$core dx]} {
-        fail "scan: chain $chain steps back west by [format %.1f [um $westward]] um"
-    }
-    lappend lengths $length
-    lappend backsteps [format %.1f [um $westward]]
+# The top's chains run from scan_in through the strip's flops into T0, then through the
+# tiles in chain order, T0 to T5 west to east and T6 to T11 east to west, to scan_out.
+proc chain_step {net} {
+    set loads [scan_loads $net]
+    set flops [lmap load $loads { if {[string match *dbInst* $load]} { set load } else continue }]
+    set pins [lmap load $loads { if {[string match *dbITerm* $load]} { set load } else continue }]
+    list $flops $pins [lmap load $loads { if {[string match *dbBTerm* $load]} { set load } else continue }]
 }
-set on_chains [dict size $seen]
-if {$on_chains != [llength $flops]} { fail "scan: [expr {[llength $flops] - $on_chains}] flops on no chain" }
-set longest [tcl::mathfunc::max {*}$lengths]
-set shortest [tcl::mathfunc::min {*}$lengths]
-if {$longest - $shortest > max(1, [dict get $target chain_balance] * $longest)} {
-    fail "scan: chains of $lengths flops are out of balance"
-} elseif {$on_chains == [llength $flops]} {
-    pass "scan: chains of $lengths flops, every flop on one, steps back west at most $backsteps um"
+if {[dict exists $target tile]} {
+    set seen {}
+    set lengths {}
+    set order [concat $forward [lreverse $return]]
+    for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
+        set net [[$block findBTerm scan_in\[$chain\]] getNet]
+        set length 0
+        while 1 {
+            lassign [chain_step $net] flops pins ports
+            if {[llength $flops] != 1 || [llength $pins]} break
+            set flop [lindex $flops 0]
+            if {[dict exists $seen [$flop getName]]} { fail "scan: [$flop getName] is on two chains"; break }
+            dict set seen [$flop getName] $chain
+            incr length
+            set net [[$flop findITerm QN] getNet]
+        }
+        lappend lengths $length
+        set reached [lmap pin $pins { set pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }]
+        if {[llength $flops] || $reached ne [list [[lindex $order 0] getName]/scan_in\[$chain\]]} {
+            fail "scan: chain $chain leaves the strip after $length flops into [llength $flops] flops and {$reached}, not into the first tile's scan_in\[$chain\]"
+            continue
+        }
+        foreach tile $order next [concat [lrange $order 1 end] [list {}]] {
+            lassign [chain_step [[$tile findITerm scan_out\[$chain\]] getNet]] flops pins ports
+            set reached [concat [lmap pin $pins { set pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }] [lmap port $ports { $port getName }]]
+            set expected [expr {$next eq "" ? "scan_out\[$chain\]" : "[$next getName]/scan_in\[$chain\]"}]
+            if {[llength $flops] || $reached ne [list $expected]} {
+                fail "scan: chain $chain goes from [$tile getName] to {$reached}, not to $expected"
+            }
+        }
+    }
+    set flops [lmap inst [$block getInsts] { if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { set inst } else continue }]
+    set on_chains [dict size $seen]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    if {$on_chains != [llength $flops]} {
+        fail "scan: [expr {[llength $flops] - $on_chains}] strip flops on no chain"
+    } elseif {$longest - $shortest > max(1, [dict get $target chain_balance] * $longest)} {
+        fail "scan: chains of $lengths strip flops are out of balance"
+    } else {
+        pass "scan: chains of $lengths strip flops, each into the first tile and on through all [llength $order] to scan_out"
+    }
+} else {
+    set seen {}
+    set lengths {}
+    set backsteps {}
+    for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
+        set net [[$block findBTerm scan_in\[$chain\]] getNet]
+        set end [$block findBTerm scan_out\[$chain\]]
+        set length 0
+        set previous_x -1
+        set westward 0
+        while 1 {
+            set loads [scan_loads $net]
+            set next [lmap load $loads { if {[string match *dbInst* $load]} { set load } else continue }]
+            if {[llength $next] != 1} { break }
+            set flop [lindex $next 0]
+            if {[dict exists $seen [$flop getName]]} { fail "scan: [$flop getName] is on two chains"; break }
+            dict set seen [$flop getName] $chain
+            incr length
+            lassign [$flop getLocation] x y
+            if {$previous_x >= 0 && $previous_x - $x > $westward} { set westward [expr {$previous_x - $x}] }
+            set previous_x $x
+            set net [[$flop findITerm QN] getNet]
+        }
+        if {[llength $next] > 1} { fail "scan: chain $chain forks after $length flops" }
+        if {[lsearch $loads $end] < 0} {
+            fail "scan: chain $chain does not reach scan_out\[$chain\] after $length flops"
+        }
+        if {$westward > [dict get $target chain_backstep] * [$core dx]} {
+            fail "scan: chain $chain steps back west by [format %.1f [um $westward]] um"
+        }
+        lappend lengths $length
+        lappend backsteps [format %.1f [um $westward]]
+    }
+    set on_chains [dict size $seen]
+    if {$on_chains != [llength $flops]} { fail "scan: [expr {[llength $flops] - $on_chains}] flops on no chain" }
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    if {$longest - $shortest > max(1, [dict get $target chain_balance] * $longest)} {
+        fail "scan: chains of $lengths flops are out of balance"
+    } elseif {$on_chains == [llength $flops]} {
+        pass "scan: chains of $lengths flops, every flop on one, steps back west at most $backsteps um"
+    }
 }
 
 if {$failures} {

@@ -19,6 +19,10 @@ if {$view eq "lef"} {
     # every arc.
     set ::clock_tree_built $::env(TILE_CLOCK_TREE_BUILT)
     read_sdc $views/sdc/dms_tile.layout.sdc
-    estimate_parasitics -placement
+    if {[info exists ::env(TILE_STAGE_SPEF)] && $::env(TILE_STAGE_SPEF) ne ""} {
+        read_spef $::env(TILE_STAGE_SPEF)
+    } else {
+        estimate_parasitics -placement
+    }
     write_timing_model -library_name dms_tile_$view $views/dms_tile.$view.lib
 }

@@ -172,7 +172,7 @@ place_edge_pins west M4 $south_pins [spread_positions M4 [llength $south_pins] \
 # The swap rebuilds each flop under its own name, which would drop the AXI reset's exception
 # to the synchronizer's first stage, so the constraints are read after it. Their check waits
 # for the global stage, since the SI pins stay open until the chains are stitched there.
-source flow/dms_top/swap.tcl
+source flow/scan/swap.tcl
 read_sdc $sdc
 
 check_supplies

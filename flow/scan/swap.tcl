@@ -1,7 +1,8 @@
 # Scan flops
 # ASAP7's scan_replace crashes, so each DFFHQN is rebuilt here as the SDFH of the same drive
 # and threshold, under its own name. SE goes to scan_en; SI stays open until the chains are
-# stitched after the first global placement.
+# stitched after the first global placement. Hardened blocks are sequential cells too, with
+# their own scan inside, so the check leaves them out.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
@@ -26,7 +27,7 @@ puts "scan: $swapped flops swapped"
 
 set plain [lmap inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [string match SDFH* [$master getName]] || [string match ICG* [$master getName]]} continue
+    if {[$master isBlock] || ![$master isSequential] || [string match SDFH* [$master getName]] || [string match ICG* [$master getName]]} continue
     $inst getName
 }]
 if {[llength $plain]} {
