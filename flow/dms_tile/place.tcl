@@ -6,15 +6,18 @@ read_sdc $sdc
 # First placement
 global_placement -density 0.65
 
-source flow/scan/stitch.tcl
-
 # Port buffers
 # Every port gets a buffer of its own at its pin, so the neighbours see one known load and
 # drive on each pin, and the timing views do not depend on the logic inside.
 buffer_ports -inputs -outputs
 
-# Timing-driven placement with the chains in
+# Timing-driven placement
 global_placement -timing_driven -incremental -density 0.65
+
+# Scan chains
+# Stitched on the flops' places after timing-driven placement, which moves them by up to a
+# fifth of the tile, so that each chain keeps running west to east.
+source flow/scan/stitch.tcl
 
 check_constraints $build/global.constraints.rpt
 check_supplies
