@@ -1,0 +1,32 @@
+// AXI clock: a clock gate passing every second clk pulse. While held, the phase register
+// stays low, so the first aclk rising edge after the release is the second clk edge after it.
+module dms_clock_divider (
+  input  logic clk,
+  input  logic hold,
+  input  logic scan_en,
+  output logic aclk,
+  output logic axi_phase
+);
+
+  logic phase;
+
+  // Phase, high in the clk cycle before each aclk rising edge
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      phase <= 1'b0;
+      axi_phase <= 1'b0;
+    end else begin
+      phase <= !phase;
+      axi_phase <= !phase;
+    end
+  end
+
+  // In shift mode scan_en opens the gate, so the AXI registers shift on clk
+  dms_clock_gate u_aclk_gate (
+    .clk         (clk),
+    .enable      (phase),
+    .test_enable (scan_en),
+    .gated_clk   (aclk)
+  );
+
+endmodule
