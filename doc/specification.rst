@@ -285,24 +285,26 @@ A push goes as follows:
    then may the next push start, so no tile's staged image is overwritten
    before it is applied and no echo is compared with the next snapshot.
 
-Requests. A push request is a flag in the register file. It is set by a
-write of 1 to ``CTRL.PUSH``, and it is also set by ``s_axi_aresetn`` (its
-reset value is 1), so the defaults are pushed after an AXI reset. Only
-``s_axi_aresetn`` resets the flag, and ``rst_n`` keeps it. A push takes its
-snapshot when it starts and clears the flag at that moment, so requests that
-arrive while a push runs are merged into one push, which starts after the
-running one is finished. The snapshot itself has no reset and is only ever
-written by the start of a push.
+Requests. A write of 1 to ``CTRL.PUSH`` asks for a push with a new snapshot.
+The request is kept until a push starts, so requests that arrive while a
+push runs are merged into one push, which starts after the running one is
+finished. Only ``s_axi_aresetn`` clears a software request, and ``rst_n``
+keeps it. The snapshot is reset to the defaults by ``s_axi_aresetn`` alone,
+and is otherwise only ever written by the start of a push that a software
+request asked for.
 
-After a core reset the top starts one push by itself. If the request flag is
-set, that push takes a new snapshot as usual. Otherwise it sends the last
-snapshot again, so that the tiles return to the last image software
-committed and never to register values that were written but not pushed.
-An AXI reset does not touch a running push, because the request it sets
-waits for that push to finish.
+After either reset the top starts one push by itself, once both resets have
+ended. With a software request pending it takes a new snapshot as usual.
+Otherwise it sends the snapshot that it holds: after a core reset alone this
+is the last image that software committed, never register values that were
+written but not pushed, and after an AXI reset it is the defaults. An AXI
+reset drops a running push together with its pending apply and its echo
+compare. The bytes already sent are never applied, because the next push
+sends a whole image before its apply. The 10-cycle guard after an apply
+that was already sent keeps running.
 
-``STATUS.PUSH_BUSY`` is 1 while the request flag is set and while a push
-runs, up to the moment that it is finished.
+``STATUS.PUSH_BUSY`` is 1 while a push is requested or runs, up to the
+moment that it is finished.
 
 Until the first apply after a core reset, the tiles use the disabled
 settings: every window is disabled, so every result word is zero. The first
@@ -335,15 +337,16 @@ decision below is made by ``clk`` registers from the sampled ``rst_n`` and
 the synchronized ``s_axi_aresetn``, so that the reset logic leaves an
 unknown state on ``clk`` edges alone, before ``aclk`` has a known phase.
 
-Core reset. Let E be the edge that first samples ``rst_n`` low. While the
-AXI side is out of reset, the core reset starts at the first ``aclk`` edge
-after E (E + 1 or E + 2), and at that same edge the AXI READY outputs go
-low. A transfer whose handshake falls on that edge is the last one before
-the reset and completes with data from before it. While the AXI side is in
-reset its READY outputs are already low, and the core reset starts at E + 1.
-The core reset ends at the edge F that first samples ``rst_n`` high. A
-``cand_first`` sampled at F + 1 or later is accepted, and the tiles are out
-of reset before candidate 0 reaches them.
+Core reset. Let E be the edge that first samples ``rst_n`` low. The AXI READY
+outputs go low at the first ``aclk`` edge after E (E + 1 or E + 2). A
+transfer whose handshake falls on that edge is the last one before the
+reset and completes with data from before it. The core reset registers
+fall at E + 2, so the core is in reset from the edge after that one, and
+the tiles one cycle later through their own reset register. The core reset
+ends at the edge F that first samples ``rst_n`` high, where the reset
+registers take the port directly. A ``cand_first`` sampled at F + 1 or
+later is accepted, and the tiles are out of reset before candidate 0
+reaches them.
 
 AXI reset. The AXI domain is in reset while the synchronized
 ``s_axi_aresetn`` is low, and it stays in reset until ``aclk`` has given four
@@ -370,17 +373,17 @@ reset                  effect
                        Pipelines, lists, the buffer, the chain, status
                        counters and the push engine clear, and the tiles
                        return to the disabled settings. ``aclk`` keeps
-                       running in phase. The register file, the push
-                       request flag and the last snapshot are kept. The
+                       running in phase. The register file, a pending
+                       software request and the snapshot are kept. The
                        AXI side completes every B and R response it owes
                        and accepts no new transfer until the core reset
                        has ended. After the reset one push follows, of
                        the last snapshot or, with a request pending, of a
                        new one.
-``s_axi_aresetn``      The AXI handshake and the register file return to
-alone                  their defaults and the push request flag is set.
-                       Crossings and any running push go on. The defaults
-                       are pushed once the running push has finished.
+``s_axi_aresetn``      The AXI handshake, the register file and the
+alone                  snapshot return to their defaults, and a running
+                       push is dropped. Crossings go on. The defaults are
+                       pushed after the reset.
 both                   Once both have been low for 8 cycles, the divider
                        is held and ``aclk`` stops, until the core reset
                        ends. One push of the defaults follows, after both

@@ -166,7 +166,7 @@ module dms_cfg_sender
     end
   end
 
-  assign push_busy = push_request | (state != PUSH_IDLE) | (guard_count != '0);
+  assign push_busy = push_request | (state != PUSH_IDLE) | (guard_count != '0) | echo_active;
 
   // Echo register from tile 11
   always_ff @(posedge clk) begin

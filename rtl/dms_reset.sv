@@ -2,13 +2,13 @@
 // clk edge that samples rst_n low, by which time the AXI side has lowered READY at an aclk
 // edge, and release on the first edge that samples rst_n high, so that a crossing in the
 // next cycle is taken. s_axi_aresetn is synchronized on clk, because aclk may be stopped
-// when it is released, and the AXI reset lasts at least four aclk edges. The divider is held
-// only while both resets are asserted and the AXI domain has taken its reset.
+// when it is released. The AXI reset, its stretch of four aclk edges and the divider hold
+// are all clk registers, so an unknown aclk phase at power-up cannot keep them from settling.
 module dms_reset (
   input  logic clk,
-  input  logic aclk,
   input  logic rst_n,
   input  logic s_axi_aresetn,
+  input  logic axi_phase,
   output logic rst_sampled,
   output logic core_reset_n,
   output logic forward_row_reset_n,
@@ -17,10 +17,14 @@ module dms_reset (
   output logic divider_hold
 );
 
+  // Both resets held this long before the divider stops: four aclk edges of AXI reset
+  localparam int HOLD_CYCLES = 8;
+
   logic       rst_sampled_before;
   logic       core_reset_next;
   logic       aresetn_sync;
-  logic [3:0] axi_reset_edges;
+  logic [2:0] both_count;
+  logic [1:0] axi_reset_edges;
 
   // rst_n sampling
   always_ff @(posedge clk) begin
@@ -45,23 +49,37 @@ module dms_reset (
     .data_out (aresetn_sync)
   );
 
-  // AXI reset stretch. The edge count shifts in ones, so it also settles from an unknown
-  // power-up state.
-  always_ff @(posedge aclk) begin
-    if (!aresetn_sync) begin
-      axi_reset_n <= 1'b0;
-      axi_reset_edges <= {axi_reset_edges[2:0], 1'b1};
-    end else if (!axi_reset_n) begin
-      if (axi_reset_edges[3]) begin
-        axi_reset_n <= 1'b1;
-        axi_reset_edges <= '0;
+  // Divider hold
+  // It ends with the core reset, whichever reset is released first, so that aclk restarts
+  // at a fixed distance from the rst_n release and not from the synchronizer's.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      both_count <= '0;
+      divider_hold <= 1'b0;
+    end else if (!rst_sampled && !aresetn_sync) begin
+      if (both_count == 3'(HOLD_CYCLES - 1)) begin
+        divider_hold <= 1'b1;
       end else begin
-        axi_reset_edges <= {axi_reset_edges[2:0], 1'b1};
+        both_count <= both_count + 1'b1;
       end
+    end else begin
+      both_count <= '0;
     end
   end
 
-  // Divider hold
-  assign divider_hold = !core_reset_n & !aresetn_sync & axi_reset_edges[3];
+  // AXI reset and its stretch
+  // axi_phase is high in the clk cycle before each aclk rising edge, so the stretch counts
+  // aclk edges on clk. The AXI registers see the last edge's reset too.
+  always_ff @(posedge clk) begin
+    if (!aresetn_sync || divider_hold) begin
+      axi_reset_n <= 1'b0;
+      axi_reset_edges <= '0;
+    end else if (!axi_reset_n && axi_phase) begin
+      axi_reset_edges <= axi_reset_edges + 1'b1;
+      if (axi_reset_edges == 2'd3) begin
+        axi_reset_n <= 1'b1;
+      end
+    end
+  end
 
 endmodule

@@ -92,9 +92,9 @@ module dms_top
   // Reset sequencing
   dms_reset u_reset (
     .clk                 (clk),
-    .aclk                (aclk),
     .rst_n               (rst_n),
     .s_axi_aresetn       (s_axi_aresetn),
+    .axi_phase           (axi_phase),
     .rst_sampled         (rst_sampled),
     .core_reset_n        (core_reset_n),
     .forward_row_reset_n (forward_row_reset_n),
