@@ -293,11 +293,12 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        ``rst_n``. The hold removes the ``aclk`` edge that the core reset
        waits for, and the core is not reset until ``s_axi_aresetn`` rises.
      - medium
-     - The hold is taken from ``clk`` registers alone (both resets
-       asserted for a fixed count of ``clk`` cycles, at least two ``aclk``
-       periods) and clears the divider's phase register. The core reset
-       does not wait for an ``aclk`` edge while the AXI domain is in reset,
-       because READY is already low then.
+     - The hold is taken from ``clk`` registers alone, from the sampled
+       resets, and clears the divider's phase register. While held, the
+       divider's gate passes every ``clk`` pulse, so the AXI domain takes its
+       reset even from an unknown phase, and the AXI reset and its stretch
+       are counted on ``clk``. The core reset falls at a fixed two cycles
+       after ``rst_n`` is sampled low and waits for no ``aclk`` edge.
      - Four-state reset simulation of the netlist from power-up, with both
        resets in either order.
    * - F7

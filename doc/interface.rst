@@ -222,11 +222,11 @@ Resets
 ``rst_n`` and ``s_axi_aresetn`` are active low and must each stay low for at
 least 16 ``clk`` cycles. What each one clears, and the push that follows it,
 is given in the specification's reset section. No port accepts a transfer or
-a crossing while the logic behind it is in reset. While both resets have
-been low for 8 cycles, ``aclk`` and ``axi_phase`` stop, and they start again
-when the core reset ends, with the first ``aclk`` edge two ``clk`` edges
-after the edge that samples ``rst_n`` high. The master re-aligns to
-``axi_phase`` then.
+a crossing while the logic behind it is in reset. While both resets are
+low, ``axi_phase`` stays low and the divider is held. It starts again when
+the core reset ends, with the first ``aclk`` edge two ``clk`` edges after the
+edge that samples ``rst_n`` high. The master re-aligns to ``axi_phase``
+then.
 
 Scan
 ----

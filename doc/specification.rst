@@ -332,7 +332,7 @@ Resets
 Both resets are active low. ``rst_n`` is synchronous to ``clk`` and sampled
 on every rising edge. ``s_axi_aresetn`` is taken into the core domain through
 a two-flop synchronizer on ``clk``, because it can be released while ``aclk``
-is stopped, when no ``aclk`` edge exists to time it against. Every reset
+is held, when ``aclk`` has no fixed phase to time it against. Every reset
 decision below is made by ``clk`` registers from the sampled ``rst_n`` and
 the synchronized ``s_axi_aresetn``, so that the reset logic leaves an
 unknown state on ``clk`` edges alone, before ``aclk`` has a known phase.
@@ -355,16 +355,18 @@ outputs are low from the first ``aclk`` edge after the synchronized signal
 goes low (two or three ``clk`` edges after the edge that samples the port
 low, plus up to one for the ``aclk`` phase).
 
-Divider hold. When both the sampled ``rst_n`` and the synchronized
-``s_axi_aresetn`` have been low for 8 consecutive ``clk`` cycles (four
-``aclk`` edges, so the AXI domain has taken its reset), the divider is held:
-its phase register is cleared and ``aclk`` and ``axi_phase`` stop. The hold
+Divider hold. From the third ``clk`` edge at which both the sampled ``rst_n``
+and the synchronized ``s_axi_aresetn`` are low, the divider is held: its
+phase register is cleared and its gate passes every ``clk`` pulse, so the
+AXI domain takes its reset even where the divider's phase is unknown, as at
+power-up, and ``axi_phase`` stays low. Nothing in the AXI domain but its
+reset acts then, since the master and the core are in reset too. The hold
 ends at the edge F at which the core reset ends, whichever reset is released
-first. The first ``aclk`` rising edge after the hold is at F + 2, and
-``axi_phase`` is high in the cycle before it. The AXI domain then leaves
-its reset four ``aclk`` edges after both the hold and the synchronized
-``s_axi_aresetn`` have ended. A master re-aligns to ``axi_phase`` after
-every reset of both.
+first. The first ``aclk`` rising edge of the divided clock after the hold is
+at F + 2, and ``axi_phase`` is high in the cycle before it. The AXI domain
+then leaves its reset four ``aclk`` edges after both the hold and the
+synchronized ``s_axi_aresetn`` have ended. A master re-aligns to
+``axi_phase`` after every reset of both.
 
 =====================  ==================================================
 reset                  effect
@@ -384,24 +386,23 @@ reset                  effect
 alone                  snapshot return to their defaults, and a running
                        push is dropped. Crossings go on. The defaults are
                        pushed after the reset.
-both                   Once both have been low for 8 cycles, the divider
-                       is held and ``aclk`` stops, until the core reset
-                       ends. One push of the defaults follows, after both
-                       have ended.
+both                   Once both are sampled low, the divider is held
+                       until the core reset ends, with its phase cleared.
+                       One push of the defaults follows, after both have
+                       ended.
 =====================  ==================================================
 
 Every clock gate of a register domain is open while that domain's reset is
 asserted, so that a synchronous reset reaches the gated registers. The
 divider's gate is not one of them: through either reset alone it goes on
-passing every second pulse, and it is closed only by the hold.
+passing every second pulse, and it passes every pulse only in the hold.
 
 Minimum lengths. ``rst_n`` must stay low for at least 16 ``clk`` cycles and
 ``s_axi_aresetn`` for at least 16 ``clk`` cycles. The first covers the
 sampling register, the wait of up to two cycles for the ``aclk`` edge that
 lowers READY, and the core reset's distribution registers in the top and the
 tiles (at most three), with margin. The second covers the synchronizer, the
-wait for the ``aclk`` edge and the eight cycles after which the divider hold
-may engage. After either reset ends, the first transfer or crossing may start
+wait for the ``aclk`` edge and four ``aclk`` edges of reset. After either reset ends, the first transfer or crossing may start
 in the next cycle. A crossing is accepted as stated above. A transfer is held
 off with READY low until the AXI domain is out of reset and the core reset
 has ended, and is then accepted in the normal two ``aclk`` cycles, so none is
@@ -490,5 +491,5 @@ all in ``func``. ``rst_n`` has 500 ps of input delay on ``clk`` and
 ``axi_phase`` 400 ps of output delay on ``clk``, as the results.
 ``s_axi_aresetn`` is an asynchronous input: its path to the first
 synchronizer stage is bounded at one ``clk`` period, with its clock latency
-ignored, because the port can change while ``aclk`` is stopped. Scan shift
+ignored, because the port can change while the divider is held. Scan shift
 runs at 100 MHz.

@@ -1,9 +1,10 @@
 // Reset sequencing of the core and AXI domains. The core reset registers assert on the third
 // clk edge that samples rst_n low, by which time the AXI side has lowered READY at an aclk
 // edge, and release on the first edge that samples rst_n high, so that a crossing in the
-// next cycle is taken. s_axi_aresetn is synchronized on clk, because aclk may be stopped
-// when it is released. The AXI reset, its stretch of four aclk edges and the divider hold
-// are all clk registers, so an unknown aclk phase at power-up cannot keep them from settling.
+// next cycle is taken. s_axi_aresetn is synchronized on clk, because it can be released
+// while the divider is held. The AXI reset, its stretch of four aclk edges and the divider
+// hold are all clk registers, so an unknown aclk phase at power-up cannot keep them from
+// settling.
 module dms_reset (
   input  logic clk,
   input  logic rst_n,
@@ -17,13 +18,9 @@ module dms_reset (
   output logic divider_hold
 );
 
-  // Both resets held this long before the divider stops: four aclk edges of AXI reset
-  localparam int HOLD_CYCLES = 8;
-
   logic       rst_sampled_before;
   logic       core_reset_next;
   logic       aresetn_sync;
-  logic [2:0] both_count;
   logic [1:0] axi_reset_edges;
 
   // rst_n sampling
@@ -50,20 +47,15 @@ module dms_reset (
   );
 
   // Divider hold
-  // It ends with the core reset, whichever reset is released first, so that aclk restarts
-  // at a fixed distance from the rst_n release and not from the synchronizer's.
+  // It starts once both resets are sampled and ends with the core reset, whichever reset is
+  // released first, so that aclk restarts at a fixed distance from the rst_n release and
+  // not from the synchronizer's. It depends on the reset inputs alone, so it is known from
+  // the third clk edge after power-up.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      both_count <= '0;
       divider_hold <= 1'b0;
     end else if (!rst_sampled && !aresetn_sync) begin
-      if (both_count == 3'(HOLD_CYCLES - 1)) begin
-        divider_hold <= 1'b1;
-      end else begin
-        both_count <= both_count + 1'b1;
-      end
-    end else begin
-      both_count <= '0;
+      divider_hold <= 1'b1;
     end
   end
 
