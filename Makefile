@@ -151,3 +151,52 @@ $(TILE)/global.layout-check: $(TILE)/layout-check.sha
 # ---------------------------------------------------------------------------------------
 
 include flow/dms_top/rules.mk
+
+include scripts/checks.mk
+
+# ---------------------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------------------
+
+# Tile GDS, LEF, Liberty at SS, TT and FF and netlist; top GDS and netlist; each level's
+# parasitics of the flow's own extraction and its constraints by mode.
+HANDOFF := build/handoff
+
+.PHONY: views
+views: tile-gds top-gds tile-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dms_tile $(HANDOFF)/dms_top
+	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE)/final.def $(HANDOFF)/dms_tile/
+	cp $(TILE_VIEW_FILES) $(HANDOFF)/dms_tile/
+	cp constraints/dms_tile.*.sdc $(HANDOFF)/dms_tile/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.def $(HANDOFF)/dms_top/
+	cp constraints/dms_top.*.sdc $(HANDOFF)/dms_top/
+	for level in dms_tile dms_top; do \
+	  for kind in gds v spef def; do mv $(HANDOFF)/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
+	done
+	find $(HANDOFF) -type f | sort
+
+# ---------------------------------------------------------------------------------------
+# Landing checks and sign-off
+# ---------------------------------------------------------------------------------------
+
+.PHONY: ci signoff signoff-tile signoff-top
+
+# The README's test command
+ci:
+	scripts/run_ci.sh
+
+# Every level from its sources to GDS, then sign-off of the tile, of the top, and the
+# project's own checks. Each signoff run ends on its verdict line; OPEN passes only while
+# every failure stands in signoff/pending.
+signoff: views
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+	$(MAKE) -k own-checks
+
+signoff-tile:
+	signoff run signoff/dms_tile.toml -j 8 | tee build/signoff-dms_tile.txt
+	grep -qE '^SIGNOFF (PASS|OPEN)' build/signoff-dms_tile.txt
+
+signoff-top:
+	signoff run signoff/dms_top.toml -j 8 | tee build/signoff-dms_top.txt
+	grep -qE '^SIGNOFF (PASS|OPEN)' build/signoff-dms_top.txt

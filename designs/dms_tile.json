@@ -13,8 +13,18 @@
     "rtl/dms_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dms_tb",
     "instance": "dut.gen_tile[0].u_tile",
@@ -31,19 +41,43 @@
       "rtl/dms_result.sv",
       "rtl/dms_top.sv",
       "model/dms_model_pkg.sv",
+      "tb/dms_stimulus_pkg.sv",
       "tb/dms_axi_checker.sv",
       "tb/dms_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=function +seed=2",
+      "+test=pipeline +seed=3",
+      "+test=config +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=axi_reset +seed=6",
+      "+test=reset_transfer +seed=7",
+      "+test=both_resets +seed=8",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
+      "+test=soak +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dms_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/dms_tile.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dms_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -40,6 +40,7 @@
     "top": "dms_tb",
     "files": [
       "model/dms_model_pkg.sv",
+      "tb/dms_stimulus_pkg.sv",
       "tb/dms_axi_checker.sv",
       "tb/dms_tb.sv"
     ],
@@ -47,7 +48,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=function +seed=2",
+      "+test=pipeline +seed=3",
+      "+test=config +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=axi_reset +seed=6",
+      "+test=reset_transfer +seed=7",
+      "+test=both_resets +seed=8",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
+      "+test=soak +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
