@@ -375,7 +375,9 @@ cycle in which candidate 0 is in the tile's input register, and K stands for
        rule of the interface description, so OKAY and SLVERR are both
        allowed.
      - low
-     - A read of ``CTRL`` returns zero with OKAY.
+     - ``CTRL`` is write-only, and the response rules name it: a read of
+       it returns zero with SLVERR, as for any address that is not
+       readable.
      - Register bench run that reads and writes each address.
 
 The changes to the reset and push rules were reviewed in the same way, from

@@ -93,8 +93,8 @@ ignored. Unused bits read as zero and ignore writes. Writes honour
 =======  ===============  ======  ==========  ======================================
 address  name             access  reset       fields
 =======  ===============  ======  ==========  ======================================
-0x000    ``CTRL``         RW      0           bit 0 PUSH: write 1 to request a push
-                                              of the settings; reads as 0 (OKAY)
+0x000    ``CTRL``         W       0           bit 0 PUSH: write 1 to request a push
+                                              of the settings
 0x004    ``STATUS``       R       0           bit 0 PUSH_BUSY
 0x010    ``WIN_LOW[0]``   RW      0x000000    23:0 lower m2 bound, inclusive
 0x014    ``WIN_HIGH[0]``  RW      0xFFFFFF    23:0 upper m2 bound, inclusive
@@ -128,13 +128,19 @@ kept through ``rst_n``. The status counters (0x080 to 0x09C) count on
 counts when the ``res_last`` cycle carrying ``res_window[w]`` = 1 is sent.
 ``EVENT_COUNT`` counts when ``cand_first`` is accepted.
 
+A counter shows its event at most four ``clk`` cycles after the event is
+seen at the pins. ``STATUS.PUSH_BUSY`` reads 1 from at most four ``clk``
+cycles after the handshake of the write to ``CTRL.PUSH``, and a push that
+waits for no other starts within 16 ``clk`` cycles of that handshake.
+
 Writes to the settings take effect in the tiles only through a push. A push
 takes a snapshot of 0x010 to 0x058 when it starts (see the specification's
 configuration section). ``STATUS.PUSH_BUSY`` is 1 from the request until the
 push's apply has been sent and its guard time has run out.
 
 Responses. A read or write of an address in the table with a matching access
-gets OKAY. A read of any other address returns zero with SLVERR. A write to
+gets OKAY. A read of any other address, ``CTRL`` included, returns zero with
+SLVERR. A write to
 an address that is not writable (read-only or unmapped) has no effect and
 gets SLVERR.
 
