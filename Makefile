@@ -200,3 +200,31 @@ signoff-tile:
 signoff-top:
 	signoff run signoff/dms_top.toml -j 8 | tee build/signoff-dms_top.txt
 	grep -qE '^SIGNOFF (PASS|OPEN)' build/signoff-dms_top.txt
+
+# ---------------------------------------------------------------------------------------
+# The bench at every allowed list size
+# ---------------------------------------------------------------------------------------
+
+include tools/sim.mk
+
+# Each size gets a copy of the RTL with PAIRS_KEPT set in the package, and runs every run
+# of the bench. A run passes only when its last line is the bench's pass line.
+SIZES := 3 4 6
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dms_top.json'))['files']))")
+
+.PHONY: sizes
+sizes: $(foreach size,$(SIZES),sizes-$(size))
+
+sizes-%:
+	rm -rf build/sizes/$* && mkdir -p build/sizes/$*/rtl
+	cp $(RTL_FILES) build/sizes/$*/rtl/
+	sed -i 's/parameter int PAIRS_KEPT = [0-9]*;/parameter int PAIRS_KEPT = $*;/' build/sizes/$*/rtl/dms_pkg.sv
+	grep -q 'PAIRS_KEPT = $*;' build/sizes/$*/rtl/dms_pkg.sv
+	{ for file in $(RTL_FILES); do echo build/sizes/$*/$$file; done; cat tb/files.f; } > build/sizes/$*/files.f
+	python3 -c "import json; print('\\n'.join(json.load(open('designs/dms_top.json'))['bench']['plusargs']))" > build/sizes/$*/runs.txt
+	while read -r run; do \
+	  log=build/sizes/$*/$$(echo "$$run" | tr -c 'a-z0-9\n' '_').log; \
+	  $(BENCH_SIMULATOR) build/sizes/$*/files.f $$run > $$log 2>&1 || true; \
+	  tail -1 $$log | grep -qx 'BENCH PASS' || { tail -5 $$log; echo "sizes: run $$run failed at PAIRS_KEPT $*"; exit 1; }; \
+	  echo "sizes: $$run passes at PAIRS_KEPT $*"; \
+	done < build/sizes/$*/runs.txt

@@ -6,11 +6,6 @@ read_sdc $sdc
 # First placement
 global_placement -density 0.65
 
-# Port buffers
-# Every port gets a buffer of its own at its pin, so the neighbours see one known load and
-# drive on each pin, and the timing views do not depend on the logic inside.
-buffer_ports -inputs -outputs
-
 # Timing-driven placement
 global_placement -timing_driven -incremental -density 0.65
 
@@ -18,6 +13,12 @@ global_placement -timing_driven -incremental -density 0.65
 # Stitched on the flops' places after timing-driven placement, which moves them by up to a
 # fifth of the tile, so that each chain keeps running west to east.
 source flow/scan/stitch.tcl
+
+# Port buffers
+# Every port gets a buffer of its own at its pin, so the neighbours see one known load and
+# drive on each pin, and the timing views do not depend on the logic inside. This comes
+# after the stitch, which gives the scan outputs their drivers.
+buffer_ports -inputs -outputs
 
 check_constraints $build/global.constraints.rpt
 check_supplies
