@@ -34,9 +34,9 @@ signoff_partial() {
 
 mkdir -p build/ci
 
-# Function: lock, design, bench and mutants of each level
-step tile-function signoff_partial build/signoff/ci-tile-function signoff/dms_tile.toml --only lock,design,bench,mutants
-step top-function signoff_partial build/signoff/ci-top-function signoff/dms_top.toml --only lock,design,bench,mutants
+# Function: lock, design, bench, coverage and mutants of each level
+step tile-function signoff_partial build/signoff/ci-tile-function signoff/dms_tile.toml --only lock,design,bench,coverage,mutants
+step top-function signoff_partial build/signoff/ci-top-function signoff/dms_top.toml --only lock,design,bench,coverage,mutants
 
 # Tile flow through global placement, its floorplan and scan check, and the proof against the RTL
 step tile-layout make tile-ci
