@@ -444,18 +444,50 @@ joined to their M5 straps, and its supply pins on M7. The control strip holds
 the candidate buffer next to T0, the result path next to T11 and the AXI
 logic between, with the block's pins in that order down the west edge.
 
-Tile size. At the plan's 27,000 cells and about 0.115 um² a cell, the
-synthesized tile is about 3,100 um². The scan swap, the merge bank, the clock
-tree and repair add about a quarter, and 58% utilization is held on the
-routed tile, so the core is about 1.25 × 3,100 / 0.58 ≈ 6,700 um², some
-92 × 73 um at 1.25:1. The outline is set from the first synthesis and
-confirmed on the first routed tile.
+Tile size. The plan estimated 27,000 cells a tile at K = 4, about
+3,100 um² as synthesized, and a core of 1.25 × 3,100 / 0.58 ≈ 6,700 um²
+for 58% on the routed tile, since the scan swap, the merge bank, the clock
+tree and repair were expected to add about a quarter. The first synthesis
+gave 13,341 cells at K = 4 and 16,289 at K = 6, so K is 6, the allowed
+value nearest the plan. At K = 6 the tile synthesizes to 16,895 cells and
+2,392 um², and the first core (1.25 × 2,392 / 0.58 = 5,155 um²) routed at
+only 53.7%, because scan, the tree and repair added 17% rather than 25%.
+The outline was then set from the routed cell area of 2,797 um²: at least
+2,797 / 0.58 = 4,822 um², which on the grid at 1.25:1 is a core of
+1,452 sites by 232 rows, 78.408 × 62.64 um (4,911 um²). With a 1.08 um
+margin the tile's die is 80.568 × 64.8 um. Its height is 30 × 2.16 um and
+its width an odd multiple of 0.216 um, so its M4 and M5 tracks fall on the
+top's tracks in both orientations. The routed tile holds 2,791 um² of cells,
+57.4% of its core.
 
 Block size. The row pitch (tile height plus channel) must be a multiple of
-2.16 um, so both rows' chain pins sit on the top's M4 tracks. A tile core of
-1,700 sites by 272 rows is 91.8 × 73.44 um, and with a middle channel of
-8.64 um (12 at most) the pitch is 82.08 um, 38 × 2.16. With a control strip
-about 24 um wide, the block is about 630 × 165 um.
+2.16 um, so both rows' chain pins sit on the top's M4 tracks. With a middle
+channel of 8.64 um the pitch is 73.44 um, 34 × 2.16. The die is derived
+from the tile's:
+
+=======================================  ==========  ==========
+part                                     x (um)      y (um)
+=======================================  ==========  ==========
+margin, west or south                    2.160       2.160
+control strip                            24.192
+six tiles (80.568 × 64.8 um each)        483.408     2 × 64.80
+five channels between tiles / middle     5 × 8.424   8.640
+channel
+east channel (chain turn) / north        8.424       8.640
+channel (clock trunk)
+margin, east or north                    2.160       2.160
+die                                      562.464     151.200
+=======================================  ==========  ==========
+
+The block's die is 562.464 × 151.2 um, 85,045 um², of which the twelve
+tiles take 62,650 um² (74%) at 58% utilization inside each tile.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e8a9d15``, after the first whole pass of both
+levels to GDS. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, given in its commit.
 
 Budgets
 -------

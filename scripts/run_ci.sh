@@ -28,8 +28,9 @@ step() {
 signoff_partial() {
     local out=$1
     shift
-    signoff run "$@" --out "$out" -j 8 | tee "$out.txt"
-    grep -q '^SIGNOFF PARTIAL' "$out.txt"
+    local verdict=build/ci/$(basename "$out").txt
+    signoff run "$@" --out "$out" -j 8 | tee "$verdict"
+    grep -q '^SIGNOFF PARTIAL' "$verdict"
 }
 
 mkdir -p build/ci

@@ -62,14 +62,15 @@ proc place_fixed {inst x y} {
     error "clock: no free site for [$inst getName] near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
 }
 
-# A fixed SLVT buffer from an input net, driving a new clock net of its own name
+# A fixed SLVT buffer from an input net, driving a new clock net named after it. Cell and
+# net names differ, since some netlist readers refuse a cell and a net of one name.
 proc trunk_cell {name cell input x y} {
     global trunk_vt
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${cell}_ASAP7_75t_$trunk_vt] $name]
     place_fixed $inst $x $y
     [$inst findITerm A] connect $input
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     return $net
@@ -79,14 +80,19 @@ proc trunk_cell {name cell input x y} {
 proc pad_before {inst cell name} {
     set block [ord::get_db_block]
     lassign [$inst getLocation] x y
-    set new [insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/A] -buffer_name $name -net_name $name]
+    set new [insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/A] -buffer_name $name -net_name ${name}_net]
     set pad [$block findInst [get_full_name $new]]
     $pad rename $name
     set net [[$pad findITerm Y] getNet]
-    $net rename $name
+    $net rename ${name}_net
     $net setSigType CLOCK
     place_fixed $pad $x [expr {$y + [[$pad getMaster] getHeight]}]
     return $pad
+}
+
+# The trunk cell that drives a net
+proc driver_name {net} {
+    [[$net getFirstOutput] getInst] getName
 }
 
 # Trial sizes leave a cell where it stood; once chosen, it takes free sites again.
@@ -273,7 +279,7 @@ check_placement
 # against free ones, so the branches are built apart and padded to one arrival. The skew
 # bound keeps the port registers within 30 ps of the mean arrival.
 set strip_nets [list [$free getName] [$gated getName] [$divided getName]]
-set branch_pins [dict create [$free getName] [concat {*}[lmap iterm [$free getITerms] {
+set branch_pins [dict create [driver_name $free] [concat {*}[lmap iterm [$free getITerms] {
     if {![$iterm isInputSignal]} continue
     list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] clk
 }]]]
@@ -287,7 +293,7 @@ foreach head [list $gated $divided] clock {clk aclk} {
             lappend pins [get_full_name $pin] $clock
         }
     }
-    dict set branch_pins [$head getName] $pins
+    dict set branch_pins [driver_name $head] $pins
 }
 estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -334,11 +340,11 @@ foreach corner {ss ff} {
     dict set targets $corner [tile_mean $corner]
 }
 set all_pins [concat {*}[dict values $branch_pins]]
-set count [pad_up [$strip getName] [list branch_mean $all_pins] $targets $pad_choices $head_choices]
+set count [pad_up [driver_name $strip] [list branch_mean $all_pins] $targets $pad_choices $head_choices]
 dict for {head pins} $branch_pins {
     puts "clock: $head [format %.1f [branch_mean $pins ss]] ps at ss against [format %.1f [dict get $targets ss]]"
 }
-puts "clock: [$strip getName] padded by $count buffers"
+puts "clock: [driver_name $strip] padded by $count buffers"
 
 # The trunk is kept out of every later step, its cells and its nets down to the strip's
 # three branches, which belong to the tree.
