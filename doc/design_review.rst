@@ -392,3 +392,17 @@ cycles, the insertion split (245 + 350 = 595 ps), the IR-drop split (1.2% +
 period), the tile outline and the block size of about 630 × 160 um all hold,
 apart from the row pitch of F11. The fixes in rows F1 to F13 have been taken
 into the specification and the interface description.
+
+The bench runs that carry these cases are described in ``tb/README.rst``:
+``pipeline`` covers R1 and F1, ``reset_transfer`` R2 and C3,
+``both_resets`` R3, C2 and F7, ``config`` R4 and F3, ``core_reset`` R5, C1,
+F2 and F5, and ``axi_reset`` F4, F8 and F10. ``workload``, ``registers`` and
+``function`` cover the lesser findings on latency, counters, framing and phi
+codes. The four-state reset check on the netlists (``make check-reset-x``)
+covers R3 and F6, and the layout rows (R6 to R8 and F11) are covered by the
+runs recorded in ``runs/``. Three cases are not run exactly as written:
+F1's crossing whose only window-0 pair is (22, 23), F3's two pushes that
+differ in bytes 19 to 32 (``config`` reads ``ECHO_ERRORS`` after pushes of
+random settings), and F4 at every byte of a running push (``axi_reset``
+resets at every ``clk`` offset of a transfer and with a push waiting for its
+apply).
