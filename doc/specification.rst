@@ -412,16 +412,19 @@ Test
 ----
 
 Full scan, four chains. Each chain starts at the top's ``scan_in[i]``,
-passes through the control strip's registers and then through every tile
-west to east (tiles 0 to 5, the east turn, tiles 6 to 11), and ends at the
-top's ``scan_out[i]``. Clock gates are ICG cells behind the wrapper
+passes through every tile west to east (tiles 0 to 5, the east turn, tiles
+6 to 11), then through the control strip's registers, and ends at the
+top's ``scan_out[i]``. The strip's flops come after the tiles rather than
+before them, so that every tile input keeps the net that the RTL gives it
+and the equivalence of the tiles' inputs holds. Clock gates are ICG cells behind the wrapper
 ``dms_clock_gate``, with their test enable on ``scan_en``. Flops are swapped
 for scan flops after the floorplan and stitched by location after the first
 global placement. ASAP7's scan flop has only an inverted output, so the
 chains invert from flop to flop.
 
 In the RTL the scan ports are declared and the scan outputs of the tile are
-tied low. The top's ``scan_out`` is driven by tile 11's.
+tied low. The top's ``scan_out`` is driven by tile 11's, and the flow puts
+the strip's chain in between.
 
 Floorplan
 ---------

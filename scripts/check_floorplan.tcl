@@ -323,7 +323,7 @@ proc scan_loads {net} {
             if {[string match scan_in* [[$iterm getMTerm] getName]]} { lappend found $iterm }
         } elseif {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[scan_loads [$output getNet]]
@@ -335,20 +335,37 @@ proc scan_loads {net} {
     return $found
 }
 
-# The top's chains run from scan_in through the strip's flops into T0, then through the
-# tiles in chain order, T0 to T5 west to east and T6 to T11 east to west, to scan_out.
+# The top's chains run from scan_in into T0, through the tiles in chain order, T0 to T5 west
+# to east and T6 to T11 east to west, and from T11 through the strip's flops to scan_out.
 proc chain_step {net} {
     set loads [scan_loads $net]
     set flops [lmap load $loads { if {[string match *dbInst* $load]} { set load } else continue }]
     set pins [lmap load $loads { if {[string match *dbITerm* $load]} { set load } else continue }]
     list $flops $pins [lmap load $loads { if {[string match *dbBTerm* $load]} { set load } else continue }]
 }
+proc pin_names {pins ports} {
+    concat [lmap pin $pins { set pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }] [lmap port $ports { $port getName }]
+}
 if {[dict exists $target tile]} {
     set seen {}
     set lengths {}
     set order [concat $forward [lreverse $return]]
     for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
-        set net [[$block findBTerm scan_in\[$chain\]] getNet]
+        lassign [chain_step [[$block findBTerm scan_in\[$chain\]] getNet]] flops pins ports
+        set expected "[[lindex $order 0] getName]/scan_in\[$chain\]"
+        if {[llength $flops] || [pin_names $pins {}] ne [list $expected]} {
+            fail "scan: scan_in\[$chain\] reaches {[pin_names $pins {}]} and [llength $flops] flops, not $expected alone"
+            lappend lengths 0
+            continue
+        }
+        foreach tile [lrange $order 0 end-1] next [lrange $order 1 end] {
+            lassign [chain_step [[$tile findITerm scan_out\[$chain\]] getNet]] flops pins ports
+            set expected "[$next getName]/scan_in\[$chain\]"
+            if {[llength $flops] || [pin_names $pins $ports] ne [list $expected]} {
+                fail "scan: chain $chain goes from [$tile getName] to {[pin_names $pins $ports]}, not to $expected"
+            }
+        }
+        set net [[[lindex $order end] findITerm scan_out\[$chain\]] getNet]
         set length 0
         while 1 {
             lassign [chain_step $net] flops pins ports
@@ -360,18 +377,8 @@ if {[dict exists $target tile]} {
             set net [[$flop findITerm QN] getNet]
         }
         lappend lengths $length
-        set reached [lmap pin $pins { set pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }]
-        if {[llength $flops] || $reached ne [list [[lindex $order 0] getName]/scan_in\[$chain\]]} {
-            fail "scan: chain $chain leaves the strip after $length flops into [llength $flops] flops and {$reached}, not into the first tile's scan_in\[$chain\]"
-            continue
-        }
-        foreach tile $order next [concat [lrange $order 1 end] [list {}]] {
-            lassign [chain_step [[$tile findITerm scan_out\[$chain\]] getNet]] flops pins ports
-            set reached [concat [lmap pin $pins { set pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }] [lmap port $ports { $port getName }]]
-            set expected [expr {$next eq "" ? "scan_out\[$chain\]" : "[$next getName]/scan_in\[$chain\]"}]
-            if {[llength $flops] || $reached ne [list $expected]} {
-                fail "scan: chain $chain goes from [$tile getName] to {$reached}, not to $expected"
-            }
+        if {[llength $flops] || [llength $pins] || "scan_out\[$chain\]" ni [pin_names {} $ports]} {
+            fail "scan: chain $chain leaves the strip after $length flops into {[pin_names $pins $ports]} and [llength $flops] flops, not into scan_out\[$chain\]"
         }
     }
     set flops [lmap inst [$block getInsts] { if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { set inst } else continue }]
@@ -383,7 +390,7 @@ if {[dict exists $target tile]} {
     } elseif {$longest - $shortest > max(1, [dict get $target chain_balance] * $longest)} {
         fail "scan: chains of $lengths strip flops are out of balance"
     } else {
-        pass "scan: chains of $lengths strip flops, each into the first tile and on through all [llength $order] to scan_out"
+        pass "scan: chains of $lengths strip flops after all [llength $order] tiles, from scan_in to scan_out"
     }
 } else {
     set seen {}

@@ -57,3 +57,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops of the control strip are swapped in after the floorplan and stitched after global placement"
+
+# The slave answers OKAY (00) or SLVERR (10), so bit 0 of each response is always 0.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave's only responses are OKAY and SLVERR, whose bit 0 is 0"
+
+# Registers are words with no field above bit 23, so address bits 1:0, data bits 31:24 and
+# their byte enable are not read.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[3]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the interface ignores address bits 1:0, and no register has a field in bits 31:24"

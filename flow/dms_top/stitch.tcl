@@ -1,9 +1,9 @@
 # Scan chains through the strip
 # The strip's scan flops are cut into bands of equal count from south to north, one band a
 # chain, and each band runs up and down columns of 4 um from west to east. The RTL joins
-# scan_in[i] straight to T0's scan_in[i]; the band is put in between, so the chain enters
-# the tiles from the strip and leaves T11 at scan_out[i]. SDFH has only QN, so each hop
-# inverts.
+# scan_in[i] to T0's scan_in[i] and T11's scan_out[i] to scan_out[i]; the band is put in
+# after T11, so that every tile pin keeps the net that the RTL gives it and the equivalence
+# of the tiles' inputs holds. SDFH has only QN, so each hop inverts.
 set block [ord::get_db_block]
 set column_width [ord::microns_to_dbu 4.0]
 
@@ -29,24 +29,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set ordered [lsort -integer -index 2 $ordered]
     set ordered [lmap flop [lsort -integer -index 1 $ordered] { lindex $flop 0 }]
 
-    set port_net [[$block findBTerm scan_in\[$chain\]] getNet]
-    set entries [lmap iterm [$port_net getITerms] {
+    set port [$block findBTerm scan_out\[$chain\]]
+    set exit_net [$port getNet]
+    set exits [lmap iterm [$exit_net getITerms] {
         if {![[[$iterm getInst] getMaster] isBlock]} continue
         set iterm
     }]
-    if {[llength $entries] != 1} {
-        error "scan: scan_in\[$chain\] reaches [llength $entries] tile pins"
+    if {[llength $exits] != 1} {
+        error "scan: scan_out\[$chain\] is driven by [llength $exits] tile pins"
     }
-    set entry [lindex $entries 0]
-    $entry disconnect
+    $port disconnect
+    $exit_net rename tiles_scan_out_$chain
 
-    set previous $port_net
+    set previous $exit_net
     foreach inst $ordered {
         set si [$inst findITerm SI]
         $si disconnect
         $si connect $previous
         set previous [[$inst findITerm QN] getNet]
     }
-    $entry connect $previous
-    puts "scan: chain $chain has [llength $ordered] strip flops, then [[$entry getInst] getName]"
+    $port connect $previous
+    puts "scan: chain $chain leaves [[[lindex $exits 0] getInst] getName], then [llength $ordered] strip flops"
 }
