@@ -62,7 +62,55 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,377 placed
      - 2,793.1, 57.4% of the core
 
+   * - `tile-signoff-1`_
+     - dms_tile
+     - sign-off, SIGNOFF PASS
+     - +33.8
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 (stock-only markers aside)
+     - 18,339 placed
+     - 2,790.6, 57.3% of the core
+
+   * - `top-placed-1`_
+     - dms_top
+     - detailed placement, ideal clocks
+     - +54.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,321 own
+     - see record
+
+   * - `top-routed-1`_
+     - dms_top
+     - routed, merged GDS
+     - +55.2
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 router
+     - 9,474 own
+     - see record
+
+   * - `top-signoff-1`_
+     - dms_top
+     - sign-off, one check failing (mutants)
+     - +53.4
+     - 0
+     - +4.2 (FF, shift)
+     - 0
+     - 0 (stock-only markers aside)
+     - 9,963 own placed, 208,753 all levels
+     - 1,558.2 own, die 562.5 × 151.2 um
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
 .. _tile-routed-2: tile-routed-2.rst
+.. _tile-signoff-1: tile-signoff-1.rst
+.. _top-placed-1: top-placed-1.rst
+.. _top-routed-1: top-routed-1.rst
+.. _top-signoff-1: top-signoff-1.rst

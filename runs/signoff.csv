@@ -13,3 +13,18 @@ dms_tile,setup_slack_ns,0.033792
 dms_tile,synth_cells,16895
 dms_tile,timed_endpoints,13100
 dms_tile,wire_length_um,89095
+dms_top,bench_cycles_per_event,25
+dms_top,bench_first_word_latency_cycles,61
+dms_top,cell_area_um2,1558.21
+dms_top,core_area_um2,81980.2
+dms_top,die_area_um2,85044.6
+dms_top,excepted_endpoints,4
+dms_top,exceptions,4
+dms_top,hold_slack_ns,0.004187
+dms_top,max_delays_ns,11
+dms_top,period_ns,1
+dms_top,power_mw,107.933
+dms_top,setup_slack_ns,0.053443
+dms_top,synth_cells,6078
+dms_top,timed_endpoints,11754
+dms_top,wire_length_um,60794.2

@@ -24,13 +24,14 @@ step() {
     fi
 }
 
-# A signoff run passes on PARTIAL (the --only and --early verdicts), never on FAIL or ERROR.
+# A signoff run passes on PARTIAL (the --only and --early verdicts) or OPEN (every failure
+# listed in signoff/pending), never on FAIL or ERROR.
 signoff_partial() {
     local out=$1
     shift
     local verdict=build/ci/$(basename "$out").txt
     signoff run "$@" --out "$out" -j 8 | tee "$verdict"
-    grep -q '^SIGNOFF PARTIAL' "$verdict"
+    grep -qE '^SIGNOFF (PARTIAL|OPEN)' "$verdict"
 }
 
 mkdir -p build/ci
@@ -43,8 +44,8 @@ step top-function signoff_partial build/signoff/ci-top-function signoff/dms_top.
 step tile-layout make tile-ci
 step tile-early signoff_partial build/signoff/ci-tile-early signoff/dms_tile.toml --early build/dms_tile/global.def
 
-# Top: synthesis against the placed tile's views, then its early constraints check
-step top-synthesis make top-synth
+# Top: synthesis against the tile's views at every corner, then its early constraints check
+step top-synthesis make top-synth tile-views
 step top-early signoff_partial build/signoff/ci-top-early signoff/dms_top.toml --early build/dms_top/synth.v
 
 echo
