@@ -50,3 +50,16 @@ status counters' sum, and bit 17 of a word that tile 10's merge inserts into
 its bank. The bench did not read every counter after it passed 16, put late
 anchors' pairs ahead of every upstream pair in the merge, or sweep the cone
 boundary for every anchor. The miss stands in ``signoff/pending``.
+
+After this run two tests were added to the bench: a cone sweep in the
+``function`` run (every anchor paired just inside and just outside six
+values of ``CONE_R2``, bit 16 set in two of them, with isolation decided by
+the cone) and crossings in the ``pipeline`` run whose late tiles' pairs win
+the merge against upstream words of every partner index. ``signoff run
+--only lock,design,bench,coverage,mutants`` then caught 27 of 30 (90%) and
+18 of 20 in control logic, and the pending row was removed. The three
+survivors are not seen at the pins: bit 4 of the echo-error counter's sum
+(no sequence at the pins makes the echo differ, so it stays 0), tile 0's
+candidate counter running on to 31 (the chain carries only invalid words
+then), and the fold of anchor 23, which forms no pair. A whole run of the
+top with the new bench has not been made.

@@ -1606,6 +1606,26 @@ module dms_tb;
     end
   endtask
 
+  task automatic cone_sweep(input logic [18:0] cone_r2);
+    settings_t s;
+    logic [47:0] cand [CANDIDATES];
+    longint start;
+    s = dms_model::default_settings();
+    s.high[0] = MASS_MAX;
+    s.high[1] = MASS_MAX;
+    s.opposite[1] = 1'b1;
+    s.enable = 4'b0011;
+    s.iso_cut = 8'd50;
+    s.cone_r2 = cone_r2;
+    apply_settings(s);
+    for (int a = 0; a < CANDIDATES - 1; a++) begin
+      for (int side = 0; side < 2; side++) begin
+        stimulus::cone_crossing(a, $urandom_range(a + 1, CANDIDATES - 1), cone_r2, side == 0, cand);
+        send(cand, 0, start);
+      end
+    end
+  endtask
+
   task automatic run_function();
     settings_t s;
     logic [47:0] cand [CANDIDATES];
@@ -1725,6 +1745,14 @@ module dms_tb;
       send(cand, 0, start);
     end
 
+    // Cone sweep: every anchor just inside and just outside CONE_R2, in several bit ranges
+    cone_sweep(19'($urandom_range(1, 300)));
+    cone_sweep(19'($urandom_range(300, 5000)));
+    cone_sweep(19'($urandom_range(5000, 65535)));
+    cone_sweep(19'($urandom_range(65536, 98303)));
+    cone_sweep(19'($urandom_range(98304, 131071)));
+    cone_sweep(19'($urandom_range(131072, 250000)));
+
     // Phi codes 576 to 1023 make a candidate invalid and are counted
     s = stimulus::ladder_settings();
     s.high[0] = MASS_MAX;
@@ -1752,6 +1780,39 @@ module dms_tb;
     read_counters();
   endtask
 
+  task automatic late_tile_merge();
+    settings_t s;
+    logic [47:0] cand [CANDIDATES];
+    longint start;
+    longint wanted;
+    longint covered;
+    longint slots;
+    s = dms_model::default_settings();
+    s.high[0] = 24'd100000;
+    s.high[1] = 24'd100000;
+    s.opposite[1] = 1'b1;
+    s.high[2] = 24'd50000;
+    s.high[3] = 24'd20000;
+    s.enable = 4'b1111;
+    apply_settings(s);
+
+    // Slot K - 1 takes only words that the result drops, and at most four of tile 10's
+    // pairs can have opposite charges
+    wanted = 0;
+    for (int w = 0; w < WINDOWS; w++) begin
+      for (int i = 0; i < K - 1 && (w != 1 || i < 4); i++) wanted |= longint'(1) << (w * K + i);
+    end
+    covered = 0;
+    for (int attempt = 0; attempt < 600 && covered != wanted; attempt++) begin
+      stimulus::late_tile_crossing(cand);
+      slots = stimulus::late_tile_inserts(cand, s);
+      if ((slots & ~covered) == 0) continue;
+      covered |= slots;
+      send(cand, 0, start);
+    end
+    if (covered != wanted) $display("bench note: tile 10 merge slots 0x%0h of 0x%0h", covered, wanted);
+  endtask
+
   task automatic run_pipeline();
     settings_t s;
     logic [47:0] cand [CANDIDATES];
@@ -1767,6 +1828,9 @@ module dms_tb;
       if (!stimulus::pair01_crossing(s, cand)) fail("bench: no crossing with (0,1) best in window 3");
       send(cand, 0, start);
     end
+
+    // Tile 10's own pairs ahead of upstream words of every partner index, into every slot
+    late_tile_merge();
 
     // Anchors of back-to-back crossings with late pairs in tiles 0 to 2
     for (int i = 0; i < 10; i++) begin
