@@ -26,3 +26,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 58% utilization at 1.25:1 gives a core of 78.408 x 62.64 um and,
+# with its margin, a die of 80.568 x 64.8 um.
+[[goal]]
+figure = "die_area_um2"
+max = 5221

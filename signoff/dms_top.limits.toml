@@ -67,3 +67,9 @@ max = 25
 [[goal]]
 figure = "bench_first_word_latency_cycles"
 max = 64
+
+# Outline at RTL freeze: twelve tiles of 80.568 x 64.8 um in two rows, 8.4 to 8.6 um channels
+# and the 24 um control strip give a die of 562.464 x 151.2 um.
+[[goal]]
+figure = "die_area_um2"
+max = 85045
