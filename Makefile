@@ -228,3 +228,27 @@ sizes-%:
 	  tail -1 $$log | grep -qx 'BENCH PASS' || { tail -5 $$log; echo "sizes: run $$run failed at PAIRS_KEPT $*"; exit 1; }; \
 	  echo "sizes: $$run passes at PAIRS_KEPT $*"; \
 	done < build/sizes/$*/runs.txt
+
+# ---------------------------------------------------------------------------------------
+# Error injection on the configuration echo
+# ---------------------------------------------------------------------------------------
+
+# The bench forces nets inside the design, so it runs here and not under sign-off, whose
+# mutants check builds every bench on a flattened copy of the RTL without those nets.
+# A run passes only when the simulator ends without an error and the bench's pass line
+# is printed.
+ECHO_BENCH_FILES := model/dms_model_pkg.sv tb/dms_stimulus_pkg.sv tb/dms_axi_checker.sv tb/dms_echo_tb.sv
+ECHO_BENCH_SEEDS := 1 2
+ECHO_BENCH_DIR ?= build/echo
+
+.PHONY: echo-bench
+echo-bench:
+	mkdir -p $(ECHO_BENCH_DIR)
+	printf '%s\n' $(RTL_FILES) $(ECHO_BENCH_FILES) > $(ECHO_BENCH_DIR)/files.f
+	for seed in $(ECHO_BENCH_SEEDS); do \
+	  log=$(ECHO_BENCH_DIR)/seed$$seed.log; \
+	  $(ECHO_BENCH_SIMULATOR) $(ECHO_BENCH_DIR)/files.f +seed=$$seed > $$log 2>&1 \
+	    && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	    || { grep -E 'BENCH|rror' $$log | tail -10; echo "echo-bench: seed $$seed failed, see $$log"; exit 1; }; \
+	  grep -E '^bench: seed' $$log; \
+	done

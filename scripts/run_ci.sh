@@ -40,6 +40,9 @@ mkdir -p build/ci
 step tile-function signoff_partial build/signoff/ci-tile-function signoff/dms_tile.toml --only lock,design,bench,coverage,mutants
 step top-function signoff_partial build/signoff/ci-top-function signoff/dms_top.toml --only lock,design,bench,coverage,mutants
 
+# Error injection on the configuration echo, which sign-off cannot run
+step echo-bench make echo-bench
+
 # Tile flow through global placement, its floorplan and scan check, and the proof against the RTL
 step tile-layout make tile-ci
 step tile-early signoff_partial build/signoff/ci-tile-early signoff/dms_tile.toml --early build/dms_tile/global.def
