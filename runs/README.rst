@@ -106,6 +106,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 9,963 own placed, 208,753 all levels
      - 1,558.2 own, die 562.5 × 151.2 um
 
+   * - `top-function-echo-1`_
+     - dms_top
+     - function checks, RTL only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -114,3 +125,4 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _top-placed-1: top-placed-1.rst
 .. _top-routed-1: top-routed-1.rst
 .. _top-signoff-1: top-signoff-1.rst
+.. _top-function-echo-1: top-function-echo-1.rst
