@@ -652,7 +652,6 @@ module dms_echo_tb;
 
   initial begin
     settings_t s;
-    logic [47:0] cand [CANDIDATES];
     longint start;
     longint carrier;
     void'($value$plusargs("seed=%d", seed));
