@@ -24,8 +24,8 @@ on it. A flattening of the same RTL with the check's reading steps keeps
 force on it would change nothing that the design reads. The echo bench
 therefore runs as ``make echo-bench`` and in CI, and the sign-off
 configuration has no extra bench. The ``bench`` check ran only the eleven
-runs of ``dms_tb``, and ``gatesim`` also takes its runs from the design's
-bench alone.
+runs of ``dms_tb``, and the command's help gives extra benches to coverage
+and mutants alone, so ``gatesim`` does not run them either.
 
 ==================  ================  ==========================
 figure              ``dms_tb`` alone  with ``dms_echo_tb``
@@ -57,3 +57,13 @@ The survivors without the echo bench:
 - 8, the phi fold of anchor 23, which forms no pair.
 - 105 and 110 in control logic: tile 9's reset of ``lists_final`` lost, and
   bit 3 of tile 9's registered index stuck at 1.
+
+The bench was seen to fail on a wrong expectation: with one count too many
+expected after the ``ECHO_IMAGE`` fault, the run ended with
+
+::
+
+    BENCH FAIL: edge 375: ECHO_ERRORS read taken at edge 373 after a push with fault ECHO_IMAGE: 1, expected 2
+    BENCH FAIL: 75 failures
+
+and the edit was reverted.
