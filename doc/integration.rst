@@ -1,12 +1,24 @@
 Di-muon selector: integration notes
 ===================================
 
-``dms_top`` is a hard block of about 578 × 156 um with every signal pin on
-its west edge and its supply pins on M7. It routes to M7 inside its outline,
-so the chip's router may cross it on M8 and above. The ports and their
-behaviour are in the interface description, and the function and budgets in
-the specification. This note covers what the chip's integrator has to set
-up around the block.
+``dms_top`` is a hard block with every signal pin on its west edge and its
+supply pins on M7. It routes to M7 inside its outline, so the chip's router
+may cross it on M8 and above. The ports and their behaviour are in the
+interface description, and the function and budgets in the specification.
+This note covers what the chip's integrator has to set up around the block.
+
+The outlines below are read from the DIEAREA and COMPONENTS of the final
+DEF files that ``make views`` writes:
+
+============  =================  ==========  ================================
+level         die (um)           area (um²)  placement
+============  =================  ==========  ================================
+``dms_top``   562.464 × 151.200  85,045      origin at (0, 0)
+``dms_tile``  80.568 × 64.800    5,221       lower left corners at x = 26.352
+                                             + 88.992 n (n = 0 to 5), y =
+                                             75.600 for T0 to T5 (N) and
+                                             y = 2.160 for T11 to T6 (FN)
+============  =================  ==========  ================================
 
 Views
 -----
