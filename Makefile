@@ -185,13 +185,14 @@ views: tile-gds top-gds tile-views
 ci:
 	scripts/run_ci.sh
 
-# Every level from its sources to GDS, then sign-off of the tile, of the top, and the
-# project's own checks. Each signoff run ends on its verdict line; OPEN passes only while
-# every failure stands in signoff/pending.
+# Every level from its sources to GDS, then sign-off of the tile, of the top, the
+# project's own checks and the echo bench, which sign-off cannot run. Each signoff run ends
+# on its verdict line; OPEN passes only while every failure stands in signoff/pending.
 signoff: views
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) -k own-checks
+	$(MAKE) echo-bench
 
 signoff-tile:
 	signoff run signoff/dms_tile.toml -j 8 | tee build/signoff-dms_tile.txt
