@@ -1,59 +1,71 @@
 #!/usr/bin/env bash
-# Landing checks, one step after another; every step runs, and any failure fails the whole.
+# Landing checks in two lanes that share the machine's 15 cores; every step runs, and any
+# failure fails the whole.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
+# Each step leaves its verdict in build/ci/NAME.status, so that the lane in the background
+# is counted with the rest.
 step() {
     local name=$1
     shift
     local log=build/ci/$name.log
     local start=$SECONDS
-    echo "== $name"
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo "pass $((SECONDS - start))" > "build/ci/$name.status"
+        echo "== $name: pass ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        echo "FAIL $((SECONDS - start))" > "build/ci/$name.status"
+        echo "== $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
         tail -25 "$log" | sed 's/^/   | /'
     fi
 }
 
 # A signoff run passes on PARTIAL (the --only and --early verdicts) or OPEN (every failure
-# listed in signoff/pending), never on FAIL or ERROR.
+# listed in signoff/pending), never on FAIL or ERROR. $1 is the number of jobs.
 signoff_partial() {
-    local out=$1
-    shift
+    local jobs=$1
+    local out=$2
+    shift 2
     local verdict=build/ci/$(basename "$out").txt
-    signoff run "$@" --out "$out" -j 8 | tee "$verdict"
+    signoff run "$@" --out "$out" -j "$jobs" | tee "$verdict"
     grep -qE '^SIGNOFF (PARTIAL|OPEN)' "$verdict"
 }
 
+rm -rf build/ci
 mkdir -p build/ci
+start=$SECONDS
+steps=(top-function tile-function echo-bench tile-layout tile-early top-synthesis top-early)
 
-# Function: lock, design, bench, coverage and mutants of each level
-step tile-function signoff_partial build/signoff/ci-tile-function signoff/dms_tile.toml --only lock,design,bench,coverage,mutants
-step top-function signoff_partial build/signoff/ci-top-function signoff/dms_top.toml --only lock,design,bench,coverage,mutants
+# Lane 1, on seven jobs: the top's function checks, whose mutants take longest
+step top-function signoff_partial 7 build/signoff/ci-top-function signoff/dms_top.toml --only lock,design,bench,coverage,mutants &
+lane=$!
 
-# Error injection on the configuration echo, which sign-off cannot run
+# Lane 2, on at most eight threads: the tile's function checks and the echo bench, then the
+# tile flow through global placement with its floorplan and scan check and the proof
+# against the RTL, and the top's synthesis against the tile's views
+step tile-function signoff_partial 4 build/signoff/ci-tile-function signoff/dms_tile.toml --only lock,design,bench,coverage,mutants
 step echo-bench make echo-bench
-
-# Tile flow through global placement, its floorplan and scan check, and the proof against the RTL
 step tile-layout make tile-ci
-step tile-early signoff_partial build/signoff/ci-tile-early signoff/dms_tile.toml --early build/dms_tile/global.def
-
-# Top: synthesis against the tile's views at every corner, then its early constraints check
+step tile-early signoff_partial 8 build/signoff/ci-tile-early signoff/dms_tile.toml --early build/dms_tile/global.def
 step top-synthesis make top-synth tile-views
-step top-early signoff_partial build/signoff/ci-top-early signoff/dms_top.toml --early build/dms_top/synth.v
+step top-early signoff_partial 8 build/signoff/ci-top-early signoff/dms_top.toml --early build/dms_top/synth.v
+
+wait $lane
+
+passed=0
+failures=()
+for name in "${steps[@]}"; do
+    if [[ -f build/ci/$name.status ]] && read -r verdict seconds < "build/ci/$name.status" && [[ $verdict == pass ]]; then
+        passed=$((passed + 1))
+    else
+        failures+=("$name")
+    fi
+done
 
 echo
-echo "ci: $passed passed, $failed failed"
-if ((failed > 0)); then
+echo "ci: $passed passed, ${#failures[@]} failed, $((SECONDS - start)) s"
+if ((${#failures[@]} > 0)); then
     echo "failed steps: ${failures[*]}"
     exit 1
 fi
