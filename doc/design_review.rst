@@ -406,3 +406,58 @@ differ in bytes 19 to 32 (``config`` reads ``ECHO_ERRORS`` after pushes of
 random settings), and F4 at every byte of a running push (``axi_reset``
 resets at every ``clk`` offset of a transfer and with a push waiting for its
 apply).
+
+Findings on the built design
+----------------------------
+
+Reading the built design and its records against the plan gave four more
+findings. The plan's sizes above are estimates from before the layout. The
+built tile is 80.568 × 64.8 um and the block 562.464 × 151.2 um, as the final
+DEF files give them (see the specification, Floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 30 19
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - No bench run makes a tile's echo differ from the snapshot, so
+       ``ECHO_ERRORS`` and the mismatch branch of the echo compare are never
+       exercised, and the mutant on bit 4 of that count survives.
+     - medium
+     - A second bench top, ``dms_echo_tb``, forces chain nets of
+       ``dms_top`` for the cycles of one push (the echo link, a byte's
+       ``cfg_valid``, a bit of an intermediate link) and checks the count
+       past 16, ``STATUS.PUSH_BUSY`` and the results. The RTL is unchanged.
+       Sign-off's mutants check cannot build a bench that names nets inside
+       ``dut``, so under sign-off the bit 4 mutant stays a survivor.
+     - ``make echo-bench`` in CI and in ``make signoff``; run record
+       ``top-function-echo-1``.
+   * - B2
+     - The mutant that moves the end of tile 0's candidate count from 23 to
+       31 survives.
+     - low
+     - None needed. Tile 0's input holds only zero words after candidate
+       23, the next ``cand_first`` restarts the count, and no index from 24
+       to 31 is an anchor of tile 0, so no sequence at the pins shows it.
+       This is reasoning, not a proof.
+     - Run record ``top-function-echo-1``.
+   * - B3
+     - The integration notes gave the block as about 578 × 156 um, the size
+       of the first placed top, while the specification and the floorplan
+       give 562.464 × 151.2 um.
+     - low
+     - The integration notes give both outlines and the tile origins as
+       read from the final DEF files.
+     - The ``goals`` check on ``die_area_um2`` at both levels.
+   * - B4
+     - CI took 23 minutes on a clean clone, against an aim of about 20.
+     - low
+     - CI runs the top's function checks on seven jobs beside the rest on
+       eight cores at most, with no check dropped: 16.5 minutes on a clean
+       clone.
+     - The CI timing in the README, Building and testing.
