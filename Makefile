@@ -159,21 +159,74 @@ include scripts/checks.mk
 # ---------------------------------------------------------------------------------------
 
 # Tile GDS, LEF, Liberty at SS, TT and FF and netlist; top GDS and netlist; each level's
-# parasitics of the flow's own extraction and its constraints by mode.
+# DEF, parasitics and constraints by mode and corner.
 HANDOFF := build/handoff
+HANDOFF_LEVELS := dms_tile dms_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss tt ff
+
+# Netlists for timing
+# Fill and tap cells have no pins and no timing, so the hand-off netlists leave them out.
+# They stay in the DEF and the GDS.
+define handoff_netlist
+grep -v -E '$(PHYSICAL_CELLS)' $(1) > $(2)
+endef
+
+# Parasitics
+# The router's extractor ignores the cut layers' resistance (its SPEF was the same with
+# and without it), so the hand-off parasitics come from OpenROAD's extractor on the final
+# DEF, with the kit's via resistances.
+define handoff_parasitics
+HANDOFF_LEVEL=$(1) HANDOFF_DEF=$(HANDOFF)/$(1)/$(1).def HANDOFF_TILE_LEF=$(HANDOFF)/dms_tile/dms_tile.lef \
+HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef timeout $(CHECK_TIMEOUT) openroad -no_splash -threads $(CHECK_THREADS) \
+  -exit scripts/handoff_parasitics.tcl > $(HANDOFF)/logs/$(1).parasitics.log 2>&1 \
+  && tail -1 $(HANDOFF)/logs/$(1).parasitics.log | grep -qx 'hand-off parasitics, $(1): pass' \
+  || { tail -5 $(HANDOFF)/logs/$(1).parasitics.log; exit 1; }
+endef
+
+# Constraints
+# One file a mode and corner, written from the project's SDC on the final layout with
+# every figure resolved, then read into a fresh session on the hand-off files alone, whose
+# worst slacks go into timing.txt for the comparison with sign-off in the own checks.
+# $(call handoff_sdc,LEVEL,MODE,CORNER)
+define handoff_sdc
+HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc \
+HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_TILE_LIB=$(HANDOFF)/dms_tile/dms_tile.$(3).lib \
+$(call check_session,scripts/handoff_sdc.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).sdc.log)
+endef
+
+define handoff_timing
+HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_TABLE=$(HANDOFF)/logs/timing.$(1).$(2).$(3).txt \
+HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+$(call check_session,scripts/handoff_timing.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).timing.log)
+endef
 
 .PHONY: views
 views: tile-gds top-gds tile-views
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dms_tile $(HANDOFF)/dms_top
-	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE)/final.def $(HANDOFF)/dms_tile/
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dms_tile $(HANDOFF)/dms_top $(HANDOFF)/logs
+	cp $(TILE)/final.gds $(HANDOFF)/dms_tile/dms_tile.gds
+	cp $(TILE)/final.def $(HANDOFF)/dms_tile/dms_tile.def
 	cp $(TILE_VIEW_FILES) $(HANDOFF)/dms_tile/
-	cp constraints/dms_tile.*.sdc $(HANDOFF)/dms_tile/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.def $(HANDOFF)/dms_top/
-	cp constraints/dms_top.*.sdc $(HANDOFF)/dms_top/
-	for level in dms_tile dms_top; do \
-	  for kind in gds v spef def; do mv $(HANDOFF)/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
-	done
-	find $(HANDOFF) -type f | sort
+	cp $(TOP)/final.gds $(HANDOFF)/dms_top/dms_top.gds
+	cp $(TOP)/final.def $(HANDOFF)/dms_top/dms_top.def
+	$(call handoff_netlist,$(TILE)/final.v,$(HANDOFF)/dms_tile/dms_tile.v)
+	$(call handoff_netlist,$(TOP)/final.v,$(HANDOFF)/dms_top/dms_top.v)
+	$(call handoff_parasitics,dms_tile)
+	$(call handoff_parasitics,dms_top)
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),pids=; \
+	  $(foreach corner,$(HANDOFF_CORNERS),( $(call handoff_sdc,$(level),$(mode),$(corner)) ) & pids="$$pids $$!"; ) \
+	  for pid in $$pids; do wait $$pid || status=1; done; )) \
+	exit $$status
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),pids=; \
+	  $(foreach corner,$(HANDOFF_CORNERS),( $(call handoff_timing,$(level),$(mode),$(corner)) ) & pids="$$pids $$!"; ) \
+	  for pid in $$pids; do wait $$pid || status=1; done; )) \
+	exit $$status
+	cat $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(HANDOFF)/logs/timing.$(level).$(mode).$(corner).txt))) > $(HANDOFF)/timing.txt
+	cat $(HANDOFF)/timing.txt
+	find $(HANDOFF) -path $(HANDOFF)/logs -prune -o -type f -print | sort
 
 # ---------------------------------------------------------------------------------------
 # Landing checks and sign-off

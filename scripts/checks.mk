@@ -12,11 +12,14 @@ CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 # make check-scan-top CHECK_TOP_STAGE=placed.
 CHECK_TILE_STAGE ?= final
 CHECK_TOP_STAGE ?= final
-CHECK_TILE_NETLIST ?= build/dms_tile/$(CHECK_TILE_STAGE).v
-CHECK_TOP_NETLIST ?= build/dms_top/$(CHECK_TOP_STAGE).v
-CHECK_TILE_DEF ?= build/dms_tile/$(CHECK_TILE_STAGE).def
-CHECK_TOP_DEF ?= build/dms_top/$(CHECK_TOP_STAGE).def
-CHECK_VIEWS ?= build/dms_tile_views
+# The final layouts are judged by the files of the hand-off set.
+CHECK_HANDOFF := build/handoff
+check_input = $(if $(filter final,$(2)),$(CHECK_HANDOFF)/$(1)/$(1).$(3),build/$(1)/$(2).$(3))
+CHECK_TILE_NETLIST ?= $(call check_input,dms_tile,$(CHECK_TILE_STAGE),v)
+CHECK_TOP_NETLIST ?= $(call check_input,dms_top,$(CHECK_TOP_STAGE),v)
+CHECK_TILE_DEF ?= $(call check_input,dms_tile,$(CHECK_TILE_STAGE),def)
+CHECK_TOP_DEF ?= $(call check_input,dms_top,$(CHECK_TOP_STAGE),def)
+CHECK_VIEWS ?= $(CHECK_HANDOFF)/dms_tile
 
 # Parasitics of each level's final layout, one file a corner, as sign-off extracts them
 CHECK_TILE_SIGNOFF ?= build/signoff/dms_tile
@@ -34,8 +37,8 @@ CHECK_ALL_CORNERS := ss tt ff
 
 .PHONY: own-checks own-checks-bad check-always
 
-own-checks: check-scan check-reset-x check-flat-timing check-targets
-own-checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-targets-bad
+own-checks: check-scan check-reset-x check-flat-timing check-targets check-handoff
+own-checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-targets-bad check-handoff-bad
 
 check-always:
 
@@ -293,3 +296,26 @@ check-clock-slew-bad: $(CHECK_TILE_COPY) $(CHECK_TILE_SPEF_ss)
 	@mkdir -p $(CHECKS)/bad
 	$(call expect_failure,$(call clock_slew,tile,func,ss,$(CHECKS)/bad/clock_slew.log,tests/cases/dms_tile.clock_slew_limit.sdc),\
 	  $(CHECKS)/bad/clock_slew.log,^FAIL clock slew: )
+
+# ---------------------------------------------------------------------------------------
+# Hand-off timing against sign-off
+# ---------------------------------------------------------------------------------------
+
+.PHONY: check-handoff check-handoff-bad
+
+# The worst setup and hold that the hand-off files give in a fresh session, mode by mode
+# and corner by corner, must equal sign-off's within 2 ps.
+CHECK_HANDOFF_REPORTS := dms_tile=$(CHECK_TILE_SIGNOFF)/report.json dms_top=$(CHECK_TOP_SIGNOFF)/report.json
+
+check-handoff: $(CHECK_HANDOFF)/timing.txt $(CHECK_TILE_SIGNOFF)/report.json $(CHECK_TOP_SIGNOFF)/report.json
+	@mkdir -p $(CHECKS)/handoff
+	python3 scripts/handoff_compare.py $< $(CHECK_HANDOFF_REPORTS) > $(CHECKS)/handoff/compare.log 2>&1 \
+	  && grep -E '^(pass|FAIL) |: pass$$' $(CHECKS)/handoff/compare.log \
+	  || { cat $(CHECKS)/handoff/compare.log; exit 1; }
+
+# Bad input: the tile's worst setup at SS read as 0 ps
+check-handoff-bad: $(CHECK_HANDOFF)/timing.txt $(CHECK_TILE_SIGNOFF)/report.json $(CHECK_TOP_SIGNOFF)/report.json
+	@mkdir -p $(CHECKS)/bad
+	sed -f tests/cases/handoff_timing_shifted.sed $< > $(CHECKS)/bad/handoff_timing.txt
+	$(call expect_failure,python3 scripts/handoff_compare.py $(CHECKS)/bad/handoff_timing.txt $(CHECK_HANDOFF_REPORTS) > $(CHECKS)/bad/handoff.log 2>&1,\
+	  $(CHECKS)/bad/handoff.log,^FAIL handoff: dms_tile func ss setup)
