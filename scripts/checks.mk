@@ -227,24 +227,30 @@ check-outline-top-bad: $(CHECK_TOP_DEF) $(CHECK_VIEWS)/dms_tile.lef
 	  $(call check_session,scripts/top_targets.tcl,$(CHECKS)/bad/outline_top.log),\
 	  $(CHECKS)/bad/outline_top.log,^FAIL chain pins: .* outputs miss)
 
-# Insertion and skew at the slow corner
-# $(call clock_targets,LEVEL,LOG[,SDC])
+# Insertion and skew at every corner
+# $(call clock_targets,LEVEL,CORNER,LOG[,SDC])
 define clock_targets
-CHECK_LEVEL=$(1) CHECK_SDC=$(3) $(call CHECK_LEVEL_FILES,ss) $(call check_session,scripts/clock_targets.tcl,$(2))
+CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(4) $(call CHECK_LEVEL_FILES,$(2)) $(call check_session,scripts/clock_targets.tcl,$(3))
 endef
 
-check-clock-tile: $(CHECK_TILE_COPY) $(CHECK_TILE_SPEF_ss)
+check-clock-tile: $(CHECK_TILE_COPY) $(foreach corner,$(CHECK_ALL_CORNERS),$(CHECK_TILE_SPEF_$(corner)))
 	@mkdir -p $(CHECKS)/targets
-	@$(call clock_targets,tile,$(CHECKS)/targets/dms_tile.clock.log)
+	@status=0; \
+	$(foreach corner,$(CHECK_ALL_CORNERS),\
+	  ( $(call clock_targets,tile,$(corner),$(CHECKS)/targets/dms_tile.clock.$(corner).log) ) || status=1; ) \
+	exit $$status
 
-check-clock-top: $(CHECK_LEVEL_COPIES) $(CHECK_TILE_SPEF_ss) $(CHECK_TOP_SPEF_ss)
+check-clock-top: $(CHECK_LEVEL_COPIES) $(foreach corner,$(CHECK_ALL_CORNERS),$(CHECK_TILE_SPEF_$(corner)) $(CHECK_TOP_SPEF_$(corner)))
 	@mkdir -p $(CHECKS)/targets
-	@$(call clock_targets,top,$(CHECKS)/targets/dms_top.clock.log)
+	@status=0; \
+	$(foreach corner,$(CHECK_ALL_CORNERS),\
+	  ( $(call clock_targets,top,$(corner),$(CHECKS)/targets/dms_top.clock.$(corner).log) ) || status=1; ) \
+	exit $$status
 
 # Bad input: 250 ps of source latency on the tile's clock
 check-clock-bad: $(CHECK_TILE_COPY) $(CHECK_TILE_SPEF_ss)
 	@mkdir -p $(CHECKS)/bad
-	$(call expect_failure,$(call clock_targets,tile,$(CHECKS)/bad/clock.log,tests/cases/dms_tile.late_clock.sdc),\
+	$(call expect_failure,$(call clock_targets,tile,ss,$(CHECKS)/bad/clock.log,tests/cases/dms_tile.late_clock.sdc),\
 	  $(CHECKS)/bad/clock.log,^FAIL clock: tile clk insertion)
 
 # The tile's Liberty views against the routed tile, corner by corner

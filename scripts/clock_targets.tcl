@@ -1,7 +1,8 @@
-# Insertion and skew of one level's clocks at the slow corner, in functional mode
+# Insertion and skew of one level's clocks at one corner, in functional mode
 source scripts/checks_lib.tcl
 
 set level [setting CHECK_LEVEL]
+set corner [setting CHECK_CORNER]
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : ""}]
 
 # Targets, in ps
@@ -11,13 +12,14 @@ set targets {
 }
 set target [dict get $targets $level]
 
-read_cell_libraries ss
+read_cell_libraries $corner
 read_level $level
 read_mode $level func $sdc
 check_annotation
 
-# Insertion is judged on the late arrival, with the slow corner's derate, and skew on the
-# spread of the arrivals midway between early and late, which leaves the derate out.
+# Insertion is judged on the late arrival, with the derate, and skew on the spread of the
+# arrivals midway between early and late, which leaves the derate out. The limits hold at
+# every corner.
 proc judge_clock {label arrivals insertion_limit skew_limit} {
     if {![dict size $arrivals]} {
         fail "clock: $label reaches no register"
@@ -59,4 +61,4 @@ foreach clock {clk aclk} {
     }
 }
 
-finish "clock targets of dms_$level"
+finish "clock targets of dms_$level at $corner"
