@@ -247,13 +247,21 @@ signoff: views
 	$(MAKE) -k own-checks
 	$(MAKE) echo-bench
 
+SIGNOFF_FLAGS :=
+SIGNOFF_VERDICTS := PASS|OPEN
+
 signoff-tile:
-	signoff run signoff/dms_tile.toml -j 8 | tee build/signoff-dms_tile.txt
-	grep -qE '^SIGNOFF (PASS|OPEN)' build/signoff-dms_tile.txt
+	signoff run signoff/dms_tile.toml -j 8 $(SIGNOFF_FLAGS) | tee build/signoff-dms_tile.txt
+	grep -qE '^SIGNOFF ($(SIGNOFF_VERDICTS))' build/signoff-dms_tile.txt
 
 signoff-top:
-	signoff run signoff/dms_top.toml -j 8 | tee build/signoff-dms_top.txt
-	grep -qE '^SIGNOFF (PASS|OPEN)' build/signoff-dms_top.txt
+	signoff run signoff/dms_top.toml -j 8 $(SIGNOFF_FLAGS) | tee build/signoff-dms_top.txt
+	grep -qE '^SIGNOFF ($(SIGNOFF_VERDICTS))' build/signoff-dms_top.txt
+
+# The same with the release bars, where nothing may be open
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_VERDICTS=PASS
 
 # ---------------------------------------------------------------------------------------
 # The bench at every allowed list size

@@ -2,13 +2,18 @@ Di-muon selector: integration notes
 ===================================
 
 ``dms_top`` is a hard block with every signal pin on its west edge and its
-supply pins on M7. It routes to M7 inside its outline, so the chip's router
-may cross it on M8 and above. The ports and their behaviour are in the
+supply pins on M7. It routes on M2 to M7 inside its outline, so the chip's
+router may cross it on M8 and above. The ports and their behaviour are in the
 interface description, and the function and budgets in the specification.
 This note covers what the chip's integrator has to set up around the block.
 
-The outlines below are read from the DIEAREA and COMPONENTS of the final
-DEF files that ``make views`` writes:
+Figures below come from the release build, in the run record ``release-1``:
+outlines and pins from the final DEF files, timing and IR drop from that
+build's sign-off runs, and clock insertion and scan chains from its own
+checks (``make own-checks``).
+
+Outline
+-------
 
 ============  =================  ==========  ================================
 level         die (um)           area (um²)  placement
@@ -20,66 +25,169 @@ level         die (um)           area (um²)  placement
                                              y = 2.160 for T11 to T6 (FN)
 ============  =================  ==========  ================================
 
+The tiles are placed by the block and are not the integrator's to move. The
+control strip fills x = 2.16 to 26.35 um. The block has no keep-out ring:
+its own cells and wires stay inside the die, and the chip should keep its
+own cells and M1 to M7 wires out of the outline.
+
+Pins
+----
+
+All 259 signal pins are on M4 at the west edge (x = 0), on the M4 tracks.
+From north to south they come in this order:
+
+=====================================  ==============
+group                                  y (um)
+=====================================  ==============
+``cand_first``, ``cand0_data``,        102.9 to 148.0
+``cand1_data``
+AXI write channels (``s_axi_aw*``,     76.6 to 102.4
+``s_axi_w*``, ``s_axi_b*``)
+``rst_n``, ``clk``, ``scan_en``        70.3 to 72.3
+``s_axi_aresetn``                      66.0
+AXI read channels (``s_axi_ar*``,      35.2 to 65.3
+``s_axi_r*``)
+``axi_phase``                          34.6
+``res_window``, ``res_last``,          8.1 to 33.9
+``res_first``, ``res_valid``,
+``res_data``
+``scan_in``, ``scan_out``              3.2 to 7.5
+=====================================  ==============
+
+``clk`` at y = 71.292 um is level with the middle channel, where the block's
+clock trunk starts.
+
+Power
+-----
+
+VDD and VSS are pins on M7, 52 straps each, 0.544 um wide at a pitch of
+10.8 um across the block, from y = 2.15 to 149.05 um, the VSS straps 0.8 um
+west of the VDD straps. The chip connects them from M8. Inside, the straps
+join the M6 grid and each tile's M5 straps.
+
+The block's static IR-drop budget is 1.8% of the supply at its M7 pins, and
+each tile takes 1.2% inside its own grid, 3% together. Sign-off of the
+release build read 1.00% (VDD) and 0.93% (VSS) at the top, worst at T4, and
+0.26% and 0.20% in the tile. The chip's grid must hold its own drop to the
+block's pins within its share of the chip budget.
+
+Clocks
+------
+
+``clk`` is the only clock pin. ``aclk`` is made inside the block and is not
+a port. The chip's tree should treat ``clk`` as one sink with the block's
+insertion, which is measured from the pin to the registers' clock pins with
+5% OCV (the late arrival):
+
+==========================  ==========  ========  ========  ========
+path                        budget      SS        TT        FF
+==========================  ==========  ========  ========  ========
+``clk`` to every register   595 ps      388.8 ps  306.3 ps  262.7 ps
+``clk`` to the tiles' pins  245 ps      201.2 to  153.2 to  126.5 to
+                                        218.0 ps  179.4 ps  159.7 ps
+``aclk`` registers          714 ps      361.9 ps  270.1 ps  219.9 ps
+skew, ``clk`` / ``aclk``    100 ps      34.3 /    43.2 /    50.1 /
+                                        2.8 ps    2.9 ps    3.4 ps
+==========================  ==========  ========  ========  ========
+
+The AXI master must run on a 500 MHz clock derived from the same source as
+``clk`` and aligned to ``axi_phase``: an ``aclk`` rising edge follows every
+``clk`` cycle in which ``axi_phase`` is high, and the master drives and
+samples the ``s_axi_*`` ports on those edges. While both resets are low
+``axi_phase`` stays low. The first ``aclk`` edge comes two ``clk`` edges
+after the edge that samples ``rst_n`` high, and the master aligns again
+then.
+
+Port timing
+-----------
+
+Budgets at the pins count from the mean clock arrival at the block's
+registers: 450 ps on the candidate inputs and ``scan_in``, 400 ps on the
+result outputs, ``axi_phase`` and ``scan_out``, 500 ps on ``rst_n``, 200 ps
+on ``scan_en``, and 900 ps each way on the AXI ports (45% of the ``aclk``
+period). ``s_axi_aresetn`` is synchronized inside the block, with its path
+to the first stage bounded to one ``clk`` period and no hold check. Every
+input is timed with a BUFx4 driver and every output with a 4 fF load.
+
+The hand-off SDC gives these budgets as plain delays on the ideal clock
+edge, one file for each mode and corner, since the mean arrival differs from
+corner to corner. Each file names in its header the register whose arrival
+it includes. Read into a fresh timing session with the hand-off netlists,
+Liberty and parasitics, they give the worst setup and hold of sign-off
+within 2 ps in both modes at every corner (the own check ``check-handoff``).
+
+Resets
+------
+
+Both resets are active low and must each stay low for at least 16 ``clk``
+cycles. ``rst_n`` is synchronous to ``clk`` and timed as an input.
+``s_axi_aresetn`` may change at any time. At power-up both are asserted
+together, with ``clk`` running, and may be released in either order. Once
+both have ended, the block pushes its settings to the tiles by itself. A
+crossing is accepted from the first ``cand_first`` after the ``clk`` edge
+that ends the core reset. A core reset alone keeps the register file and
+re-sends the last pushed settings, and an AXI reset alone returns the
+settings to their defaults and pushes those. The master must share
+``s_axi_aresetn`` or be reset with it, because a transfer that is open at an
+AXI reset is dropped.
+
+Test
+----
+
+With ``scan_en`` high every register shifts on ``clk`` in four chains from
+``scan_in[i]`` to ``scan_out[i]``. The shift constraints time the chains at
+a 10 ns period (100 MHz). ``scan_en`` must be low in functional operation.
+Each flop inverts, so a chain of odd length inverts the pattern:
+
+=======  ======  ========================
+chain    flops   ``scan_out`` gives
+=======  ======  ========================
+0        10,249  the pattern inverted
+1        10,250  the pattern as sent
+2        10,249  the pattern inverted
+3        10,250  the pattern as sent
+=======  ======  ========================
+
+That is 2,310 flops in the control strip and 3,224 in each tile, 40,998
+in all. A chain runs from its ``scan_in`` through T0 to T5, across the east
+turn, through T6 to T11, and through the strip's flops to its ``scan_out``.
+In functional mode the shift constraints do not apply, and the scan ports
+are timed as other ports of ``clk``.
+
 Views
 -----
 
 ``make views`` builds the hand-off set into ``build/handoff/``:
 
-==================  ==================================================
-level               files
-==================  ==================================================
-``dms_tile``        GDS, LEF, Liberty at SS, TT and FF (with clock
-                    latency), netlist, DEF, parasitics, SDC by mode
-``dms_top``         GDS (with the tile's layout merged), netlist, DEF,
-                    parasitics, SDC by mode
-==================  ==================================================
+=========================================  ==========================================
+file                                       for
+=========================================  ==========================================
+``dms_top/dms_top.gds``                    the block's layout, with the tile's
+                                           layout in each of its twelve tile cells
+``dms_top/dms_top.def``                    outline, pins, placement and routing
+``dms_top/dms_top.v``                      netlist of the top, instantiating
+                                           ``dms_tile`` twelve times
+``dms_top/dms_top.spef``                   parasitics of the top's own nets
+``dms_top/dms_top.MODE.CORNER.sdc``        constraints of ``func`` and ``shift`` at
+                                           ``ss``, ``tt`` and ``ff``
+``dms_tile/dms_tile.gds``                  the tile's layout
+``dms_tile/dms_tile.lef``                  the tile's abstract, for the top's router
+``dms_tile/dms_tile.CORNER.lib``           the tile's timing at SS, TT and FF, with
+                                           its clock latency in the arcs
+``dms_tile/dms_tile.def``                  the tile's layout as DEF
+``dms_tile/dms_tile.v``                    netlist of the tile
+``dms_tile/dms_tile.spef``                 parasitics of the tile, to be read once
+                                           for each instance by its path
+``dms_tile/dms_tile.MODE.CORNER.sdc``      the tile's constraints, for its own
+                                           timing
+``timing.txt``                             worst setup and hold that the set gives,
+                                           by level, mode and corner
+=========================================  ==========================================
 
-The block's GDS holds the tile's layout in each of its twelve tile cells.
-Its netlist instantiates ``dms_tile`` twelve times, so the tile's netlist
-goes beside it for gate-level simulation and flat timing.
-
-Clocks
-------
-
-``clk`` enters on the west edge level with the middle channel. Inside the
-block it reaches every register within 595 ps at SS and the tiles' clock
-pins within 245 ps, so the chip's tree should treat the pin as a sink with
-that insertion. ``aclk`` is made inside the block and is not a port. The
-AXI master must run on a 500 MHz clock derived from the same source as
-``clk`` and aligned to ``axi_phase``: an ``aclk`` rising edge follows every
-``clk`` cycle in which ``axi_phase`` is high. After a reset of both domains
-the master aligns again, because the phase restarts at a fixed distance from
-the ``rst_n`` release.
-
-Budgets at the pins, against the mean clock arrival inside the block, are
-450 ps on the candidate inputs, 400 ps on the result outputs and
-``axi_phase``, 500 ps on ``rst_n`` and 900 ps each way on the AXI ports
-(on ``aclk``). ``s_axi_aresetn`` is synchronized inside the block and needs
-no timing relation. Every input is timed with a BUFx4 driver and every
-output with a 4 fF load.
-
-Resets
-------
-
-Both resets are active low and must stay low for at least 16 ``clk``
-cycles. ``rst_n`` is synchronous to ``clk``. At power-up both are asserted
-together. A core reset alone keeps the register file and re-sends the last
-pushed settings, and an AXI reset alone returns the settings to their
-defaults and pushes those. The master must share ``s_axi_aresetn`` or be
-reset with it, because a transfer that is open at an AXI reset is dropped.
-
-Test
-----
-
-In shift mode (``scan_en`` high) every register shifts on ``clk`` at up to
-100 MHz in four chains from ``scan_in[i]`` to ``scan_out[i]``, about 10,250
-flops each. Each flop inverts, so a chain of odd length inverts the pattern.
-``scan_en`` must be low in functional operation.
-
-Power
------
-
-VDD and VSS are on M7 straps over the whole block. The static IR-drop
-budget of the block is 1.8% of the supply at its M7 pins, and each tile
-takes 1.2% inside its own M5 grid, so the chip's grid must hold its own drop
-to the block's pins within its share of the chip budget.
+For timing the block as a macro, read the tile's Liberty at the corner
+beside the top's netlist and parasitics. For flat timing and gate-level
+simulation, read the tile's netlist as well, and its parasitics once for each
+of the twelve instances. The netlists leave out fill and tap cells, which
+have no pins and no timing. They are in the DEF and GDS. The parasitics are
+extracted from the final DEF with the kit's via resistances, as sign-off
+extracts them.
