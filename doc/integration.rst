@@ -33,7 +33,7 @@ own cells and M1 to M7 wires out of the outline.
 Pins
 ----
 
-All 259 signal pins are on M4 at the west edge (x = 0), on the M4 tracks.
+All 259 signal pins are on M4 at the west edge (x = 0).
 From north to south they come in this order:
 
 =====================================  ==============

@@ -139,6 +139,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,339 tile / 9,963 top own placed
      - 2,790.6 / 1,558.2
 
+   * - `release-1`_
+     - both
+     - ``make release`` from an empty build folder, SIGNOFF PASS at both levels with the release bars
+     - +33.8 / +53.4
+     - 0
+     - +7.1 / +4.2 (FF)
+     - 0
+     - 0 (stock-only markers aside)
+     - 18,339 tile / 9,963 top own placed
+     - 2,790.6 / 1,558.2
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -150,3 +161,4 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _top-function-echo-1: top-function-echo-1.rst
 .. _clean-build-1: clean-build-1.rst
 .. _clean-build-2: clean-build-2.rst
+.. _release-1: release-1.rst
