@@ -458,6 +458,6 @@ DEF files give them (see the specification, Floorplan).
      - CI took 23 minutes on a clean clone, against an aim of about 20.
      - low
      - CI runs the top's function checks on seven jobs beside the rest on
-       eight cores at most, with no check dropped: 16.5 minutes on a clean
-       clone.
+       eight cores at most, with no check dropped: 15.7 to 16.5 minutes on
+       a clean clone.
      - The CI timing in the README, Building and testing.
