@@ -19,26 +19,31 @@ TILE_VIEW_FILES := $(VIEWS)/dms_tile.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW
 .PHONY: tile-views
 tile-views: $(TILE_VIEW_FILES)
 
-$(VIEWS)/views.sha: $(TILE)/$(TILE_VIEW_STAGE).odb FORCE
-	$(call stamp,$< $(TILE_VIEW_SPEF) $(TILE_SDC) flow/lib/kit.tcl flow/dms_tile/views.tcl tools/laypnr_stage.tcl)
+# Rules of one set of views: $(call tile_view_rules,FOLDER,DATABASE,SPEF,CLOCK_TREE_BUILT)
+define tile_view_rules
+$(1)/views.sha: $(2) FORCE
+	$$(call stamp,$(2) $(3) $$(TILE_SDC) flow/lib/kit.tcl flow/dms_tile/views.tcl tools/laypnr_stage.tcl)
 
 # The views' constraints: the tile's own, less set_driving_cell
-$(VIEWS)/sdc/dms_tile.layout.sdc: $(VIEWS)/views.sha
-	mkdir -p $(@D)
-	for file in $(TILE_SDC); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+$(1)/sdc/dms_tile.layout.sdc: $(1)/views.sha
+	mkdir -p $$(@D)
+	for file in $$(TILE_SDC); do sed '/set_driving_cell/d' $$$$file > $$(@D)/$$$$(basename $$$$file); done
 
-$(VIEWS)/dms_tile.lef $(VIEWS)/dms_tile.%.lib: export TILE_VIEWS = $(VIEWS)
-$(VIEWS)/dms_tile.lef $(VIEWS)/dms_tile.%.lib: export TILE_STAGE_DB = $(TILE)/$(TILE_VIEW_STAGE).odb
-$(VIEWS)/dms_tile.%.lib: export TILE_STAGE_SPEF = $(TILE_VIEW_SPEF)
-$(VIEWS)/dms_tile.%.lib: export TILE_VIEW = $*
-$(VIEWS)/dms_tile.%.lib: export TILE_CLOCK_TREE_BUILT = $(if $(filter floorplan global placed,$(TILE_VIEW_STAGE)),0,1)
-$(VIEWS)/dms_tile.lef: export TILE_VIEW = lef
+$(1)/dms_tile.lef $(1)/dms_tile.%.lib: export TILE_VIEWS = $(1)
+$(1)/dms_tile.lef $(1)/dms_tile.%.lib: export TILE_STAGE_DB = $(2)
+$(1)/dms_tile.%.lib: export TILE_STAGE_SPEF = $(3)
+$(1)/dms_tile.%.lib: export TILE_VIEW = $$*
+$(1)/dms_tile.%.lib: export TILE_CLOCK_TREE_BUILT = $(4)
+$(1)/dms_tile.lef: export TILE_VIEW = lef
 
-$(VIEWS)/dms_tile.lef: $(VIEWS)/views.sha
-	$(call layout_stage,flow/dms_tile/views.tcl,$(VIEWS)/lef.log,)
+$(1)/dms_tile.lef: $(1)/views.sha
+	$$(call layout_stage,flow/dms_tile/views.tcl,$(1)/lef.log,)
 
-$(VIEWS)/dms_tile.%.lib: $(VIEWS)/views.sha $(VIEWS)/sdc/dms_tile.layout.sdc
-	$(call layout_stage,flow/dms_tile/views.tcl,$(VIEWS)/$*.log,)
+$(1)/dms_tile.%.lib: $(1)/views.sha $(1)/sdc/dms_tile.layout.sdc
+	$$(call layout_stage,flow/dms_tile/views.tcl,$(1)/$$*.log,)
+endef
+
+$(eval $(call tile_view_rules,$(VIEWS),$(TILE)/$(TILE_VIEW_STAGE).odb,$(TILE_VIEW_SPEF),$(if $(filter floorplan global placed,$(TILE_VIEW_STAGE)),0,1)))
 
 # ---------------------------------------------------------------------------------------
 # Layout flow of the top
