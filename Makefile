@@ -155,6 +155,116 @@ include flow/dms_top/rules.mk
 include scripts/checks.mk
 
 # ---------------------------------------------------------------------------------------
+# Release 1.1: duplicate pairs, as an ECO on the released layouts
+# ---------------------------------------------------------------------------------------
+
+# The 1.1 sources are a copy of the released ones with the patches of eco/ applied. The copy
+# is what the ECO's synthesis, equivalence and benches read.
+ECO_SOURCES := build/eco/sources
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_COPIED := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/applied
+
+build/eco/sources.sha: FORCE
+	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES))
+
+$(ECO_SOURCES)/applied: build/eco/sources.sha
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp --parents $(ECO_COPIED) $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch; done
+	touch $@
+
+# The tile's ECO
+# The patched tile is synthesised for the equivalence check and sign-off; its layout is the
+# released database with the compare added by flow/dms_tile/duplicate_eco.tcl.
+TILE_ECO := build/dms_tile_eco
+TILE_ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(TILE_RTL))
+
+.PHONY: tile-eco-synth tile-eco-final tile-eco-gds tile-eco-equivalence tile-eco-views
+
+tile-eco-synth: $(TILE_ECO)/synth.v
+tile-eco-final: $(TILE_ECO)/final.odb
+tile-eco-gds: $(TILE_ECO)/final.gds
+tile-eco-equivalence: $(TILE_ECO)/equivalence/pass
+
+$(TILE_ECO)/synth.sha: $(ECO_SOURCES)/applied FORCE
+	$(call stamp,$(TILE_ECO_RTL) $(TILE_SDC) tools/synth.tcl,$(value synthesize))
+
+$(TILE_ECO)/synth.v: $(TILE_ECO)/synth.sha
+	rm -rf $(TILE_ECO)/synth_stages
+	$(call synthesize,dms_tile,constraints/dms_tile.func.sdc,$(TILE_ECO),rst_n,,$(TILE_ECO_RTL))
+
+$(TILE_ECO)/final.sha: $(TILE)/final.odb FORCE
+	$(call stamp,$< $(TILE_SDC) $(FLOW_LIB) flow/dms_tile/duplicate_eco.tcl,$(value layout_stage_corners))
+
+$(TILE_ECO)/final.odb: export BUILD_DIR = $(TILE_ECO)
+$(TILE_ECO)/final.odb: export ECO_START_DB = $(TILE)/final.odb
+$(TILE_ECO)/final.odb: $(TILE_ECO)/final.sha
+	$(call layout_stage_corners,flow/dms_tile/duplicate_eco.tcl,$(TILE_ECO)/final.log,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW))
+	grep -E '^eco: ' $(TILE_ECO)/final.log
+
+$(TILE_ECO)/gds.sha: $(TILE_ECO)/final.odb FORCE
+	$(call stamp,$(TILE_ECO)/final.def scripts/def2gds.py,$(TILE_GDS_VIEWS))
+
+$(TILE_ECO)/final.gds: $(TILE_ECO)/gds.sha
+	$(PYTHON_EXE) scripts/def2gds.py $(TILE_ECO)/final.def $@ $(TILE_GDS_VIEWS) > $(TILE_ECO)/gds.log 2>&1 || { tail -5 $(TILE_ECO)/gds.log; exit 1; }
+	cat $(TILE_ECO)/gds.log
+
+$(TILE_ECO)/equivalence.sha: $(TILE_ECO)/final.odb $(TILE_ECO)/synth.v FORCE
+	$(call stamp,$(TILE_ECO)/final.odb $(TILE_ECO)/synth.v $(TILE_ECO_RTL) $(EQUIVALENCE_SCRIPTS),$(value equivalence))
+
+$(TILE_ECO)/equivalence/pass: $(TILE_ECO)/equivalence.sha
+	$(call equivalence,dms_tile,$(TILE_ECO)/final.odb,$(TILE_ECO)/synth_stages,$(TILE_ECO)/equivalence,$(TILE_ECO_RTL),rst_n)
+	touch $@
+
+# Views of the ECO'd tile for the top
+ECO_VIEWS := build/dms_tile_eco_views
+ECO_VIEW_FILES := $(ECO_VIEWS)/dms_tile.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/dms_tile.$(corner).lib)
+
+tile-eco-views: $(ECO_VIEW_FILES)
+
+$(eval $(call tile_view_rules,$(ECO_VIEWS),$(TILE_ECO)/final.odb,$(TILE_ECO)/final.spef,1))
+
+# The top's ECO
+# The top keeps its released layout. Its sources are synthesised again against the ECO'd
+# tile's views for sign-off's equivalence check, and its GDS is merged again with the ECO'd
+# tile's.
+TOP_ECO := build/dms_top_eco
+TOP_ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(TOP_RTL))
+TOP_ECO_VIEWS := $(ECO_VIEWS)/dms_tile.lef $(ECO_VIEWS)/dms_tile.ss.lib
+
+.PHONY: top-eco-synth top-eco-final top-eco-gds
+
+top-eco-synth: $(TOP_ECO)/synth.v
+top-eco-final: $(TOP_ECO)/final.def
+top-eco-gds: $(TOP_ECO)/final.gds
+
+$(TOP_ECO)/synth.sha: $(ECO_SOURCES)/applied $(TOP_ECO_VIEWS) FORCE
+	$(call stamp,$(TOP_ECO_RTL) $(TOP_SDC) $(TOP_ECO_VIEWS) tools/synth_top.tcl tools/top.mk tools/tools.mk)
+
+$(TOP_ECO)/synth.v: $(TOP_ECO)/synth.sha
+	rm -rf $(TOP_ECO)/synth_stages
+	$(call synthesize_with_block,dms_top,constraints/dms_top.func.sdc,$(TOP_ECO),rst_n s_axi_aresetn,$(ECO_VIEWS)/dms_tile.lef,$(ECO_VIEWS)/dms_tile.ss.lib,$(TOP_ECO_RTL))
+
+$(TOP_ECO)/final.sha: $(TOP)/final.odb FORCE
+	$(call stamp,$(addprefix $(TOP)/final.,odb def v))
+
+$(TOP_ECO)/final.def: $(TOP_ECO)/final.sha
+	cp $(addprefix $(TOP)/final.,odb def v) $(TOP_ECO)/
+
+$(TOP_ECO)/gds.sha: $(TOP)/final.gds $(TOP_ECO)/final.def $(TILE_ECO)/final.gds FORCE
+	$(call stamp,$(TOP)/own.gds $(TOP_ECO)/final.def $(TILE_ECO)/final.gds scripts/merge_gds.py)
+
+$(TOP_ECO)/final.gds: $(TOP_ECO)/gds.sha
+	$(PYTHON_EXE) scripts/merge_gds.py $(TOP)/own.gds $@ --blocks $(TILE_ECO)/final.gds > $(TOP_ECO)/gds.log 2>&1 || { tail -5 $(TOP_ECO)/gds.log; exit 1; }
+	grep -E '^merge_gds:' $(TOP_ECO)/gds.log
+
+.PHONY: eco
+eco: tile-eco-gds tile-eco-equivalence tile-eco-views top-eco-synth top-eco-gds
+
+# ---------------------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------------------
 
@@ -201,16 +311,25 @@ HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
 $(call check_session,scripts/handoff_timing.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).timing.log)
 endef
 
-.PHONY: views
-views: tile-gds top-gds tile-views
+# Release 1.0 goes to build/handoff and release 1.1 to build/handoff-1.1.
+HANDOFF_TILE := $(TILE)
+HANDOFF_TOP := $(TOP)
+HANDOFF_VIEWS := $(VIEWS)
+
+.PHONY: views handoff-set
+views: tile-gds top-gds tile-views eco
+	$(MAKE) handoff-set
+	$(MAKE) handoff-set HANDOFF=build/handoff-1.1 HANDOFF_TILE=$(TILE_ECO) HANDOFF_TOP=$(TOP_ECO) HANDOFF_VIEWS=$(ECO_VIEWS)
+
+handoff-set:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dms_tile $(HANDOFF)/dms_top $(HANDOFF)/logs
-	cp $(TILE)/final.gds $(HANDOFF)/dms_tile/dms_tile.gds
-	cp $(TILE)/final.def $(HANDOFF)/dms_tile/dms_tile.def
-	cp $(TILE_VIEW_FILES) $(HANDOFF)/dms_tile/
-	cp $(TOP)/final.gds $(HANDOFF)/dms_top/dms_top.gds
-	cp $(TOP)/final.def $(HANDOFF)/dms_top/dms_top.def
-	$(call handoff_netlist,$(TILE)/final.v,$(HANDOFF)/dms_tile/dms_tile.v)
-	$(call handoff_netlist,$(TOP)/final.v,$(HANDOFF)/dms_top/dms_top.v)
+	cp $(HANDOFF_TILE)/final.gds $(HANDOFF)/dms_tile/dms_tile.gds
+	cp $(HANDOFF_TILE)/final.def $(HANDOFF)/dms_tile/dms_tile.def
+	cp $(HANDOFF_VIEWS)/dms_tile.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_VIEWS)/dms_tile.$(corner).lib) $(HANDOFF)/dms_tile/
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/dms_top/dms_top.gds
+	cp $(HANDOFF_TOP)/final.def $(HANDOFF)/dms_top/dms_top.def
+	$(call handoff_netlist,$(HANDOFF_TILE)/final.v,$(HANDOFF)/dms_tile/dms_tile.v)
+	$(call handoff_netlist,$(HANDOFF_TOP)/final.v,$(HANDOFF)/dms_top/dms_top.v)
 	$(call handoff_parasitics,dms_tile)
 	$(call handoff_parasitics,dms_top)
 	@status=0; \
