@@ -45,10 +45,10 @@ start = "build/dms_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 is an ECO on the tile that was handed over at release 1.0"
 
-# The compare takes seven cells a lane: three AND5, an OA211, two AND2 and a NAND3.
+# The compare takes six cells a lane: three AND5, an AND3, a NAND3 and an AND2.
 [[goal]]
 figure = "cells_added"
-max = 14
+max = 12
 
 # No cell of the released tile may move, so the top's view of the tile and its clock tree
 # stay as handed over.
@@ -56,10 +56,10 @@ max = 14
 figure = "cells_moved"
 max = 0
 
-# Each lane's 19 distance bits gain a load, the valid flag's old input moves to the new AND,
-# and the compare has seven nets of its own: 27 a lane, 54 in all. The router may also move
-# a few shapes of neighbouring nets to clear spacing around the new pins (one net in the
-# first ECO run), so four more are allowed.
+# Each lane's distance bits 18 to 2 gain a load, the valid flag's old input moves to the new
+# AND2, and the compare has six nets of its own: 24 a lane, 48 in all. The router may also
+# move a few shapes of neighbouring nets to clear spacing at the new pins (one net in the
+# ECO run), so four more are allowed.
 [[goal]]
 figure = "nets_rerouted"
-max = 58
+max = 52
