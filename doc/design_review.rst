@@ -461,3 +461,96 @@ DEF files give them (see the specification, Floorplan).
        eight cores at most, with no check dropped: 15.7 to 16.5 minutes on
        a clean clone.
      - The CI timing in the README, Building and testing.
+   * - B5
+     - The control mutant of tile 9 that drops the core reset of
+       ``lists_final`` survives.
+     - low
+     - None needed. The mutant differs only at the tile's first reset edge,
+       and every register that reads ``lists_final`` is reset at that edge
+       too. Only a three-cycle ``rst_n`` pulse, below the minimum of 16,
+       gives a single reset edge, and the stale word that tile 9 then sends
+       is dropped by tile 10's idle merge. This is reasoning with a probe
+       run, not a proof.
+     - Run record ``top-lists-final-1``.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 makes a pair whose cone distance is at most 2 a duplicate that
+no window accepts, as an ECO on the released layouts. Its plan was reviewed
+in the same way as the first plan, from the customer's requirements, the
+specification, the interface description and the architecture plan, before
+the patch was written. The review found one fault in the plan's description
+of the gates and four lesser points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan's gates were an AND of the ``stage2_dist`` flops' QN
+       outputs fed through one AND into the valid flag's D pin. With QN the
+       complement of the register, that AND is the duplicate condition
+       itself, so pair (0, 1) at deta 0 and fphi 1 would be accepted and a
+       pair at dist 400 rejected.
+     - high
+     - The compare in gates is ``distinct``, the NAND of the QN outputs,
+       and the AND2 in front of the D pin takes ``distinct``. The ECO'd
+       tile is proved equal to the patched RTL before sign-off, and shown
+       unequal to the 1.0 RTL.
+     - ``make tile-eco-equivalence``; sign-off's equiv and rtl checks of
+       ``dms_tile_eco``; the ``duplicates`` bench run on the final netlist
+       (gatesim).
+   * - E2
+     - Every pair with deta ≤ 2 and fphi ≤ 2 has m2 = 0, because COSH and
+       COS are both 1024 there. A duplicates run whose windows start above
+       0 passes with or without the rule.
+     - medium
+     - The ``duplicates`` run uses windows with ``WIN_LOW`` = 0, with
+       OPPOSITE set and clear, and accepted pairs at dist 4, 5 and 8 beside
+       duplicates at dist 0, 1 and 2, in both lanes of several tiles.
+     - Bench run ``duplicates``, which fails on the 1.0 RTL.
+   * - E3
+     - A sum of two squares is never 3, so bits 1 and 0 of ``dist`` are
+       never both set. A compare written as ``dist > 2`` has a term that no
+       input can exercise, its mutant from 2 to 3 cannot be caught, and
+       gates that leave the term out are not equal to it.
+     - low
+     - The RTL and the gates both test for a set bit among bits 18 to 2,
+       which is dist ≥ 4, the same as dist > 2 for every reachable value.
+       The ``duplicates`` run has an accepted pair for each of those bits.
+     - Bench run ``duplicates``; the equivalence check.
+   * - E4
+     - The plan said that ``WIN_COUNT`` changes only where a duplicate was
+       a window's only pair. With two muons each sent twice, window 0 set
+       to m2 = 0, 1.0 accepts two pairs and 1.1 none, so ``res_window[0]``
+       falls although neither pair was alone.
+     - low
+     - The rule is stated as: a window's words change wherever a duplicate
+       was among its best K pairs, and ``res_window[w]`` and
+       ``WIN_COUNT[w]`` change for every crossing in which all pairs that
+       window w accepted in 1.0 are duplicates.
+     - The specification, Windows; bench run ``duplicates``.
+   * - E5
+     - The plan listed patches for the RTL and the bench only, so the
+       specification and the interface description would still describe
+       1.0.
+     - low
+     - Both documents give the rule as part of release 1.1 and say that
+       1.0 lacks it.
+     - The specification, Windows; the interface description.
+
+The review also checked, and found to hold: that dist ≤ 2 is exactly deta ≤
+1 and fphi ≤ 1, with the phi fold (phi 0 and 575 are one step apart) and
+the eta sign; that a duplicate in the same cycle as a pair of the other lane
+orders and inserts as a pair that fails isolation does in 1.0; that a
+``CONE_R2`` switch cannot affect the rule; that the lane and partner clock
+gates close earlier without starving another pair; that no register is added,
+so scan, reset, latency, throughput and pins are unchanged; and that the
+valid flag's D pin has 140 to 170 ps of setup slack at the slow corner in
+1.0, ahead of the one AND2 that the ECO adds.
