@@ -79,7 +79,13 @@ Each accepted crossing gives 4·K words on consecutive cycles, with
 counted). Word j belongs to window j / K and holds that window's rank
 j mod K. ``res_window`` is valid on the ``res_last`` cycle. Outputs are zero
 when they are not valid. There is no back pressure: the receiver must take
-every word. A core reset drops every result still in flight. The outputs
+every word.
+
+From release 1.1 on, no window accepts a duplicate, a pair of two candidates
+within one step in eta and in phi (cone distance at most 2). Such a pair has
+m2 = 0, so only windows with ``WIN_LOW`` = 0 are affected. Release 1.0
+accepts duplicates like any other pair. The two releases have the same pins,
+registers and ``ID`` value, so software cannot tell them apart by a read. A core reset drops every result still in flight. The outputs
 are zero from the third cycle after the edge that first samples ``rst_n``
 low at the latest, until the first result after the reset.
 

@@ -98,11 +98,30 @@ Cone and isolation::
 Windows. Window w (0 to 3) accepts a pair when all of these hold::
 
     valid pair, isolated
+    not a duplicate                          (release 1.1 on)
     WIN_CTRL[w].ENABLE = 1
     WIN_LOW[w] <= m2 <= WIN_HIGH[w]          (both bounds inclusive, 24 bits)
     WIN_CTRL[w].OPPOSITE = 0, or charge_a != charge_b
 
 One pair can be accepted by several windows.
+
+Duplicates. The global muon sorter can send one muon twice, when the overlap
+regions of two track finders both report it. The two copies then lie within
+one step of each other in eta and in phi. From release 1.1 on, such a pair is
+a duplicate and no window accepts it::
+
+    duplicate = dist <= 2          (that is, deta <= 1 and fphi <= 1)
+
+Release 1.0 lacks this rule and treats a duplicate like any other pair. The
+rule is fixed, with no register or configuration byte, and it changes nothing
+else: a duplicate keeps its isolation result, and every other pair keeps its
+rank and word. A window's words change only where a duplicate was among its
+best K pairs, and ``res_window[w]`` falls for a crossing in which every pair
+that window w accepted under release 1.0 is a duplicate. Since COSH and COS
+are both 1024 for indices up to 2, a duplicate always has m2 = 0, so only a
+window with ``WIN_LOW`` = 0 can see the rule. A sum of two squares is never
+3, so the lane tests for a set bit among bits 18 to 2 of ``dist``, which is
+dist > 2 for every distance that can occur.
 
 Ranking. Each window keeps its best K accepted pairs. Pairs are ranked by the
 sum pt_a + pt_b, the larger first. On equal sums the pair with the lower index
@@ -205,7 +224,8 @@ stage  work
        (iso ≤ ISO_CUT + deposit, the same test as the floored
        difference against the cut)
 3      COSH and COS lookups from the registered indices, the cone
-       test and the isolation result
+       test and the isolation result, and from release 1.1 the
+       duplicate test, which clears the valid flag with them
 4      COSH - COS
 5      two 18 × 9 partial products
 6      their sum and the shift by 9
