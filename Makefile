@@ -320,6 +320,7 @@ HANDOFF_VIEWS := $(VIEWS)
 views: tile-gds top-gds tile-views eco
 	$(MAKE) handoff-set
 	$(MAKE) handoff-set HANDOFF=build/handoff-1.1 HANDOFF_TILE=$(TILE_ECO) HANDOFF_TOP=$(TOP_ECO) HANDOFF_VIEWS=$(ECO_VIEWS)
+	python3 scripts/compare_views.py build/handoff/dms_tile build/handoff-1.1/dms_tile | tee build/handoff-1.1/view_changes.txt
 
 handoff-set:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dms_tile $(HANDOFF)/dms_top $(HANDOFF)/logs
@@ -357,25 +358,52 @@ handoff-set:
 ci:
 	scripts/run_ci.sh
 
-# Every level from its sources to GDS, then sign-off of the tile, of the top, the
-# project's own checks and the echo bench, which sign-off cannot run. Each signoff run ends
-# on its verdict line; OPEN passes only while every failure stands in signoff/pending.
+# Every level from its sources to GDS, releases 1.0 and 1.1, then for each release the
+# sign-off of the tile and of the top, the project's own checks on its hand-off set and the
+# echo bench, which sign-off cannot run. Each signoff run ends on its verdict line; OPEN
+# passes only while every failure stands in signoff/pending.
 signoff: views
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) -k own-checks
 	$(MAKE) echo-bench
+	$(MAKE) signoff-tile-eco
+	$(MAKE) signoff-top-eco
+	$(MAKE) -k own-checks-eco
+	$(MAKE) echo-bench-eco
 
 SIGNOFF_FLAGS :=
 SIGNOFF_VERDICTS := PASS|OPEN
 
+.PHONY: signoff-tile-eco signoff-top-eco own-checks-eco echo-bench-eco
+
+# $(call signoff_run,CONFIGURATION)
+define signoff_run
+signoff run signoff/$(1).toml -j 8 $(SIGNOFF_FLAGS) | tee build/signoff-$(1).txt
+grep -qE '^SIGNOFF ($(SIGNOFF_VERDICTS))' build/signoff-$(1).txt
+endef
+
 signoff-tile:
-	signoff run signoff/dms_tile.toml -j 8 $(SIGNOFF_FLAGS) | tee build/signoff-dms_tile.txt
-	grep -qE '^SIGNOFF ($(SIGNOFF_VERDICTS))' build/signoff-dms_tile.txt
+	$(call signoff_run,dms_tile)
 
 signoff-top:
-	signoff run signoff/dms_top.toml -j 8 $(SIGNOFF_FLAGS) | tee build/signoff-dms_top.txt
-	grep -qE '^SIGNOFF ($(SIGNOFF_VERDICTS))' build/signoff-dms_top.txt
+	$(call signoff_run,dms_top)
+
+signoff-tile-eco:
+	$(call signoff_run,dms_tile_eco)
+
+signoff-top-eco:
+	$(call signoff_run,dms_top_eco)
+
+# The own checks and the echo bench of release 1.1 read its hand-off set, its sign-off runs
+# and its patched sources.
+own-checks-eco:
+	$(MAKE) -k own-checks CHECKS=build/checks-1.1 CHECK_HANDOFF=build/handoff-1.1 \
+	  CHECK_TILE_SIGNOFF=build/signoff/dms_tile_eco CHECK_TOP_SIGNOFF=build/signoff/dms_top_eco
+
+echo-bench-eco: eco-sources
+	$(MAKE) echo-bench ECHO_BENCH_DIR=build/echo-1.1 RTL_FILES="$(addprefix $(ECO_SOURCES)/,$(RTL_FILES))" \
+	  ECHO_BENCH_FILES="$(addprefix $(ECO_SOURCES)/,$(ECHO_BENCH_FILES))"
 
 # The same with the release bars, where nothing may be open
 .PHONY: release

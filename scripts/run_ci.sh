@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks in two lanes that share the machine's 15 cores; every step runs, and any
+# Landing checks in three lanes that share the machine's 15 cores; every step runs, and any
 # failure fails the whole.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -35,23 +35,30 @@ signoff_partial() {
 rm -rf build/ci
 mkdir -p build/ci
 start=$SECONDS
-steps=(top-function tile-function echo-bench tile-layout tile-early top-synthesis top-early)
+steps=(eco-sources top-function top-eco-function tile-function tile-eco-function echo-bench tile-layout tile-early top-synthesis top-early)
 
-# Lane 1, on seven jobs: the top's function checks, whose mutants take longest
-step top-function signoff_partial 7 build/signoff/ci-top-function signoff/dms_top.toml --only lock,design,bench,coverage,mutants &
-lane=$!
+# The release 1.1 sources, a copy with the patches of eco/ applied, which its checks read
+step eco-sources make eco-sources
 
-# Lane 2, on at most eight threads: the tile's function checks and the echo bench, then the
-# tile flow through global placement with its floorplan and scan check and the proof
-# against the RTL, and the top's synthesis against the tile's views
-step tile-function signoff_partial 4 build/signoff/ci-tile-function signoff/dms_tile.toml --only lock,design,bench,coverage,mutants
+# Lanes 1 and 2, on five jobs each: the top's function checks of releases 1.0 and 1.1, whose
+# mutants take longest
+step top-function signoff_partial 5 build/signoff/ci-top-function signoff/dms_top.toml --only lock,design,bench,coverage,mutants &
+lanes=$!
+step top-eco-function signoff_partial 5 build/signoff/ci-top-eco-function signoff/dms_top_eco.toml --only lock,design,bench,coverage,mutants &
+lanes="$lanes $!"
+
+# Lane 3: the tile's function checks of both releases and the echo bench, then the tile
+# flow through global placement with its floorplan and scan check and the proof against the
+# RTL, and the top's synthesis against the tile's views
+step tile-function signoff_partial 3 build/signoff/ci-tile-function signoff/dms_tile.toml --only lock,design,bench,coverage,mutants
+step tile-eco-function signoff_partial 3 build/signoff/ci-tile-eco-function signoff/dms_tile_eco.toml --only lock,design,bench,coverage,mutants
 step echo-bench make echo-bench
 step tile-layout make tile-ci
 step tile-early signoff_partial 8 build/signoff/ci-tile-early signoff/dms_tile.toml --early build/dms_tile/global.def
 step top-synthesis make top-synth tile-views
 step top-early signoff_partial 8 build/signoff/ci-top-early signoff/dms_top.toml --early build/dms_top/synth.v
 
-wait $lane
+wait $lanes
 
 passed=0
 failures=()
