@@ -162,7 +162,7 @@ include scripts/checks.mk
 # is what the ECO's synthesis, equivalence and benches read.
 ECO_SOURCES := build/eco/sources
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_COPIED := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f))
+ECO_COPIED := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f tb/README.rst))
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES)/applied
