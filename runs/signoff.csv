@@ -13,6 +13,20 @@ dms_tile,setup_slack_ns,0.033792
 dms_tile,synth_cells,16895
 dms_tile,timed_endpoints,13100
 dms_tile,wire_length_um,89095
+dms_tile_eco,bench_cycles_per_event,25
+dms_tile_eco,bench_first_word_latency_cycles,61
+dms_tile_eco,cell_area_um2,2791.97
+dms_tile_eco,core_area_um2,4911.48
+dms_tile_eco,die_area_um2,5220.81
+dms_tile_eco,excepted_endpoints,0
+dms_tile_eco,exceptions,2
+dms_tile_eco,hold_slack_ns,0.007127
+dms_tile_eco,period_ns,1
+dms_tile_eco,power_mw,8.71113
+dms_tile_eco,setup_slack_ns,0.033792
+dms_tile_eco,synth_cells,16842
+dms_tile_eco,timed_endpoints,13100
+dms_tile_eco,wire_length_um,89204.6
 dms_top,bench_cycles_per_event,25
 dms_top,bench_first_word_latency_cycles,61
 dms_top,cell_area_um2,1558.21
