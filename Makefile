@@ -238,7 +238,7 @@ TOP_ECO_VIEWS := $(ECO_VIEWS)/dms_tile.lef $(ECO_VIEWS)/dms_tile.ss.lib
 .PHONY: top-eco-synth top-eco-final top-eco-gds
 
 top-eco-synth: $(TOP_ECO)/synth.v
-top-eco-final: $(TOP_ECO)/final.def
+top-eco-final: $(TOP_ECO)/final.def $(TOP_ECO)/released.odb
 top-eco-gds: $(TOP_ECO)/final.gds
 
 $(TOP_ECO)/synth.sha: $(ECO_SOURCES)/applied $(TOP_ECO_VIEWS) FORCE
@@ -254,6 +254,14 @@ $(TOP_ECO)/final.sha: $(TOP)/final.odb FORCE
 $(TOP_ECO)/final.def: $(TOP_ECO)/final.sha
 	cp $(addprefix $(TOP)/final.,odb def v) $(TOP_ECO)/
 
+# The released top as an OpenROAD database, the start of the 1.1 top's [frozen] table
+$(TOP_ECO)/released.sha: $(TOP)/final.odb FORCE
+	$(call stamp,$(TOP)/final.def $(VIEWS)/dms_tile.lef scripts/def_to_odb.tcl)
+
+$(TOP_ECO)/released.odb: $(TOP_ECO)/released.sha
+	DEF_IN=$(TOP)/final.def DEF_BLOCK_LEFS=$(VIEWS)/dms_tile.lef ODB_OUT=$@ openroad -no_splash -exit scripts/def_to_odb.tcl > $(TOP_ECO)/released.log 2>&1 || { tail -5 $(TOP_ECO)/released.log; exit 1; }
+	grep '^def_to_odb:' $(TOP_ECO)/released.log
+
 $(TOP_ECO)/gds.sha: $(TOP)/final.gds $(TOP_ECO)/final.def $(TILE_ECO)/final.gds FORCE
 	$(call stamp,$(TOP)/own.gds $(TOP_ECO)/final.def $(TILE_ECO)/final.gds scripts/merge_gds.py)
 
@@ -262,7 +270,7 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/gds.sha
 	grep -E '^merge_gds:' $(TOP_ECO)/gds.log
 
 .PHONY: eco
-eco: tile-eco-gds tile-eco-equivalence tile-eco-views top-eco-synth top-eco-gds
+eco: tile-eco-gds tile-eco-equivalence tile-eco-views top-eco-synth top-eco-final top-eco-gds
 
 # ---------------------------------------------------------------------------------------
 # Hand-off views

@@ -191,3 +191,36 @@ of the twelve instances. The netlists leave out fill and tap cells, which
 have no pins and no timing. They are in the DEF and GDS. The parasitics are
 extracted from the final DEF with the kit's via resistances, as sign-off
 extracts them.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one rule to the function: no window accepts a duplicate
+pair, two candidates within one step in eta and in phi (see the
+specification, Windows). It was made as an ECO on the released tile, which
+gained twelve cells in free sites beside the lane logic that they join. No
+cell of 1.0 moved. The top was not laid out again: its 1.0 database holds the
+1.1 tile, whose LEF is unchanged, and only its GDS was merged again with the
+1.1 tile's layout.
+
+For the integrator nothing changes but the tile's contents and its timing
+views. The pins, the outline, the supply pins and straps, the clocks, the
+resets, the port budgets, the scan chains and the register map are those of
+1.0. ``make views`` writes the 1.1 hand-off set into
+``build/handoff-1.1/``, beside the 1.0 set and with the same files. The
+tile's LEF is the same byte for byte, and the largest change of any timing
+table in its Liberty views is small (run record ``eco-1.1-1``, from
+``view_changes.txt`` of the set):
+
+======  =======================  =====================================
+corner  largest change (ps)      where
+======  =======================  =====================================
+SS      0.75                     setup of ``in_cand[28]``
+TT      0.49                     setup of ``in_cand[28]``
+FF      0.35                     setup of ``in_cand[28]``
+======  =======================  =====================================
+
+Sign-off gives the same worst setup and hold at both levels as for 1.0
+(tile +33.8 ps and +7.1 ps, top +53.4 ps and +4.2 ps). A chip that was timed
+with the 1.0 views needs no new margin, but it should take the 1.1 set,
+because the netlist, parasitics and GDS of the tile differ.

@@ -42,3 +42,18 @@ dms_top,setup_slack_ns,0.053443
 dms_top,synth_cells,6078
 dms_top,timed_endpoints,11754
 dms_top,wire_length_um,60794.2
+dms_top_eco,bench_cycles_per_event,25
+dms_top_eco,bench_first_word_latency_cycles,61
+dms_top_eco,cell_area_um2,1558.21
+dms_top_eco,core_area_um2,81980.2
+dms_top_eco,die_area_um2,85044.6
+dms_top_eco,excepted_endpoints,4
+dms_top_eco,exceptions,4
+dms_top_eco,hold_slack_ns,0.004187
+dms_top_eco,max_delays_ns,11
+dms_top_eco,period_ns,1
+dms_top_eco,power_mw,107.975
+dms_top_eco,setup_slack_ns,0.053443
+dms_top_eco,synth_cells,6102
+dms_top_eco,timed_endpoints,11754
+dms_top_eco,wire_length_um,60794.2

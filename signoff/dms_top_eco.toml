@@ -73,9 +73,12 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "the interface ignores address bits 1:0, and no register has a field in bits 31:24"
 
 # The top is not laid out again: every cell, pin, wire, via and fill shape of release 1.0
-# stays, and only the tiles' contents change below it.
+# stays, and only the tiles' contents change below it. The final DEF is a copy of the
+# released one, which sign-off does not take as its own start, and sign-off reads no
+# database of the router's own, so the start is the released DEF read into an OpenROAD
+# database.
 [frozen]
-start = "build/dms_top/final.def"
+start = "build/dms_top_eco/released.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.1 changes only the tile, whose pins, outline and clock tree the tile's ECO keeps"
