@@ -150,6 +150,39 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,339 tile / 9,963 top own placed
      - 2,790.6 / 1,558.2
 
+   * - `top-lists-final-1`_
+     - dms_top
+     - function probe of one mutant survivor, RTL only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+   * - `eco-1.1-1`_
+     - both, release 1.1
+     - ECO on the 1.0 release databases; tile SIGNOFF PASS, top frozen and goals failing on their start
+     - +33.8 / +53.4
+     - 0
+     - +7.1 / +4.2 (FF)
+     - 0
+     - 0 (stock-only markers aside)
+     - 18,351 tile / 9,963 top own placed
+     - 2,792.0 / 1,558.2
+
+   * - `release-1.1`_
+     - both, releases 1.0 and 1.1
+     - ``make release`` from an empty build folder, SIGNOFF PASS in all four configurations with the release bars
+     - +33.8 / +53.4
+     - 0
+     - +7.1 / +4.2 (FF)
+     - 0
+     - 0 (stock-only markers aside)
+     - 18,351 tile / 9,963 top own placed (1.1)
+     - 2,792.0 / 1,558.2 (1.1)
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -162,3 +195,6 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _clean-build-1: clean-build-1.rst
 .. _clean-build-2: clean-build-2.rst
 .. _release-1: release-1.rst
+.. _top-lists-final-1: top-lists-final-1.rst
+.. _eco-1.1-1: eco-1.1-1.rst
+.. _release-1.1: release-1.1.rst
