@@ -7,10 +7,12 @@ router may cross it on M8 and above. The ports and their behaviour are in the
 interface description, and the function and budgets in the specification.
 This note covers what the chip's integrator has to set up around the block.
 
-Figures below come from the release build, in the run record ``release-1``:
-outlines and pins from the final DEF files, timing and IR drop from that
-build's sign-off runs, and clock insertion and scan chains from its own
-checks (``make own-checks``).
+Figures below come from the release build of 1.0, in the run record
+``release-1``: outlines and pins from the final DEF files, timing and IR
+drop from that build's sign-off runs, and clock insertion and scan chains
+from its own checks (``make own-checks``). The release build of 1.1 (run
+record ``release-1.1``) gave the same figures for the 1.0 layouts, and
+the 1.1 figures are in the last section.
 
 Outline
 -------
@@ -209,7 +211,7 @@ resets, the port budgets, the scan chains and the register map are those of
 1.0. ``make views`` writes the 1.1 hand-off set into
 ``build/handoff-1.1/``, beside the 1.0 set and with the same files. The
 tile's LEF is the same byte for byte, and the largest change of any timing
-table in its Liberty views is small (run record ``eco-1.1-1``, from
+table in its Liberty views is small (run record ``release-1.1``, from
 ``view_changes.txt`` of the set):
 
 ======  =======================  =====================================
@@ -220,7 +222,12 @@ TT      0.49                     setup of ``in_cand[28]``
 FF      0.35                     setup of ``in_cand[28]``
 ======  =======================  =====================================
 
-Sign-off gives the same worst setup and hold at both levels as for 1.0
-(tile +33.8 ps and +7.1 ps, top +53.4 ps and +4.2 ps). A chip that was timed
-with the 1.0 views needs no new margin, but it should take the 1.1 set,
-because the netlist, parasitics and GDS of the tile differ.
+In the 1.1 release build, sign-off gives the same worst setup and hold at
+both levels as for 1.0 (tile +33.8 ps and +7.1 ps, top +53.4 ps and +4.2
+ps), and so does flat timing (+33.7 ps at SS, +4.1 ps at FF). Clock
+insertion is unchanged (388.8 ps for ``clk`` and 361.9 ps for ``aclk`` at
+SS), and the block's ``clk`` skew is 34.4 ps against 34.3 ps. The tile's
+power rises from 8.708 to 8.711 mW and the block's from 107.93 to 107.97 mW.
+A chip that was timed with the 1.0 views needs no new margin, but it should
+take the 1.1 set, because the netlist, parasitics and GDS of the tile
+differ.
