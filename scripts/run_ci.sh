@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks in three lanes that share the machine's 15 cores; every step runs, and any
-# failure fails the whole.
+# Landing checks in three lanes of five jobs on the machine's 15 cores; every step runs, and
+# any failure fails the whole.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -47,16 +47,17 @@ lanes=$!
 step top-eco-function signoff_partial 5 build/signoff/ci-top-eco-function signoff/dms_top_eco.toml --only lock,design,bench,coverage,mutants &
 lanes="$lanes $!"
 
-# Lane 3: the tile's function checks of both releases and the echo bench, then the tile
-# flow through global placement with its floorplan and scan check and the proof against the
-# RTL, and the top's synthesis against the tile's views
-step tile-function signoff_partial 3 build/signoff/ci-tile-function signoff/dms_tile.toml --only lock,design,bench,coverage,mutants
-step tile-eco-function signoff_partial 3 build/signoff/ci-tile-eco-function signoff/dms_tile_eco.toml --only lock,design,bench,coverage,mutants
+# Lane 3, also on five jobs: the tile's function checks of both releases and the echo
+# bench, then the tile flow through global placement with its floorplan and scan check and
+# the proof against the RTL, and the top's synthesis against the tile's views. On three jobs
+# this lane ran 4 minutes longer than the other two.
+step tile-function signoff_partial 5 build/signoff/ci-tile-function signoff/dms_tile.toml --only lock,design,bench,coverage,mutants
+step tile-eco-function signoff_partial 5 build/signoff/ci-tile-eco-function signoff/dms_tile_eco.toml --only lock,design,bench,coverage,mutants
 step echo-bench make echo-bench
 step tile-layout make tile-ci
-step tile-early signoff_partial 8 build/signoff/ci-tile-early signoff/dms_tile.toml --early build/dms_tile/global.def
+step tile-early signoff_partial 5 build/signoff/ci-tile-early signoff/dms_tile.toml --early build/dms_tile/global.def
 step top-synthesis make top-synth tile-views
-step top-early signoff_partial 8 build/signoff/ci-top-early signoff/dms_top.toml --early build/dms_top/synth.v
+step top-early signoff_partial 5 build/signoff/ci-top-early signoff/dms_top.toml --early build/dms_top/synth.v
 
 wait $lanes
 
