@@ -135,8 +135,12 @@ alike. They are not failures, and they were not recorded for 1.0:
 
 - ``drc`` runs the flow's KLayout deck on a sample of 10 um windows: 36 of
   the tile's 63 and 183 of the top's 912 in this run, as sign-off does for
-  every ASAP7 die of more than 36 windows. Other windows were not checked in
-  this run.
+  every ASAP7 die of more than 36 windows. After the run, ``signoff run
+  --only drc`` drew other windows of the 1.1 layouts of this build with
+  ``--seed`` 2, 3 and 4 on ``dms_tile_eco`` and 2 and 3 on ``dms_top_eco``,
+  each with its own ``--out``. Every draw passed (``PASS  drc  3 of 3 items
+  passed``). Which windows the draws shared was not counted, so some
+  windows, the top's above all, may still be unchecked.
 - ``rtl`` on the tile rests 123 of its 9,767 compare points on 20,000 random
   cycles instead of a proof, among them bits 10 to 12 of ``stage2_dist``,
   the cone distance. ``equiv``, which compares the final netlist with the
@@ -146,3 +150,14 @@ alike. They are not failures, and they were not recorded for 1.0:
 - The mutants checks keep the survivors listed in the README: three in the
   tile's draw, three in the top's and two in its control draw, the same at
   1.0 and 1.1.
+
+CI
+--
+
+After the release run, ``.ci/run`` was timed on a clean clone of
+``8924541`` with nothing else running: 23.7 minutes (1,419 s), all ten
+steps passing. The tile lane, on three jobs, ended 255 s after the slower
+top lane. With that lane on five jobs, so that the three lanes take the 15
+cores, a clean clone of ``4ed8e7c`` took 19.3 minutes (1,160 s) alone, all
+ten steps passing, with the top lanes at 1,087 s and 1,160 s and the tile
+lane at 1,023 s. No check was dropped.
