@@ -46,8 +46,8 @@ released DEF, read into an OpenROAD database, as the start of its
 for byte, and the 1.1 top's final DEF is a copy of the 1.0 one, since the
 top was not laid out again. The check compared the whole layout::
 
-    PASS  frozen       25 of 25 items passed
-    PASS  goals        6 of 6 items passed
+    PASS  frozen       25 of 25 items passed, 86 s
+    PASS  goals        6 of 6 items passed, 0 s
 
 Frozen figures
 --------------
