@@ -273,6 +273,12 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/gds.sha
 eco: tile-eco-gds tile-eco-equivalence tile-eco-views top-eco-synth top-eco-final top-eco-gds
 
 # ---------------------------------------------------------------------------------------
+# Speed grade 0.9 ns
+# ---------------------------------------------------------------------------------------
+
+include flow/grade.mk
+
+# ---------------------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------------------
 
@@ -308,7 +314,7 @@ endef
 # worst slacks go into timing.txt for the comparison with sign-off in the own checks.
 # $(call handoff_sdc,LEVEL,MODE,CORNER)
 define handoff_sdc
-HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc \
+HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc HANDOFF_GRADE=$(HANDOFF_GRADE) \
 HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_TILE_LIB=$(HANDOFF)/dms_tile/dms_tile.$(3).lib \
 $(call check_session,scripts/handoff_sdc.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).sdc.log)
 endef
@@ -319,16 +325,28 @@ HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
 $(call check_session,scripts/handoff_timing.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).timing.log)
 endef
 
-# Release 1.0 goes to build/handoff and release 1.1 to build/handoff-1.1.
+# Release 1.0 goes to build/handoff, release 1.1 to build/handoff-1.1 and the 0.9 ns grade,
+# whose functional constraints are its own, to build/handoff-fast.
+HANDOFF_GRADE :=
 HANDOFF_TILE := $(TILE)
 HANDOFF_TOP := $(TOP)
 HANDOFF_VIEWS := $(VIEWS)
 
 .PHONY: views handoff-set
-views: tile-gds top-gds tile-views eco
+views: tile-gds top-gds tile-views eco fast
 	$(MAKE) handoff-set
 	$(MAKE) handoff-set HANDOFF=build/handoff-1.1 HANDOFF_TILE=$(TILE_ECO) HANDOFF_TOP=$(TOP_ECO) HANDOFF_VIEWS=$(ECO_VIEWS)
 	python3 scripts/compare_views.py build/handoff/dms_tile build/handoff-1.1/dms_tile | tee build/handoff-1.1/view_changes.txt
+	$(MAKE) handoff-fast
+
+# The 0.9 ns grade's set. Its tile is a drop-in for 1.1's: the abstract outside its
+# obstructions, which gain the SLVT implant layers, must equal the 1.1 abstract line for line.
+.PHONY: handoff-fast
+handoff-fast: fast tile-eco-views
+	$(MAKE) handoff-set HANDOFF=build/handoff-fast HANDOFF_TILE=$(FAST_TILE) HANDOFF_TOP=$(FAST_TOP) HANDOFF_VIEWS=$(FAST_VIEWS) HANDOFF_GRADE=_fast
+	diff <(sed '/^  OBS/,/^  END/d' $(ECO_VIEWS)/dms_tile.lef) <(sed '/^  OBS/,/^  END/d' build/handoff-fast/dms_tile/dms_tile.lef) \
+	  > build/handoff-fast/lef_changes.txt && echo "handoff-fast: the tile's abstract equals 1.1's but for its obstructions" \
+	  || { head -20 build/handoff-fast/lef_changes.txt; echo "handoff-fast: the tile's abstract differs from 1.1's"; exit 1; }
 
 handoff-set:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dms_tile $(HANDOFF)/dms_top $(HANDOFF)/logs
@@ -366,8 +384,8 @@ handoff-set:
 ci:
 	scripts/run_ci.sh
 
-# Every level from its sources to GDS, releases 1.0 and 1.1, then for each release the
-# sign-off of the tile and of the top, the project's own checks on its hand-off set and the
+# Every level from its sources to GDS, releases 1.0 and 1.1 and the 0.9 ns grade, then for
+# each of them the sign-off of the tile and of the top, the project's own checks on its hand-off set and the
 # echo bench, which sign-off cannot run. Each signoff run ends on its verdict line; OPEN
 # passes only while every failure stands in signoff/pending.
 signoff: views
@@ -379,6 +397,10 @@ signoff: views
 	$(MAKE) signoff-top-eco
 	$(MAKE) -k own-checks-eco
 	$(MAKE) echo-bench-eco
+	$(MAKE) signoff-tile-fast
+	$(MAKE) signoff-top-fast
+	$(MAKE) -k own-checks-fast
+	$(MAKE) echo-bench-fast
 
 SIGNOFF_FLAGS :=
 SIGNOFF_VERDICTS := PASS|OPEN
@@ -402,6 +424,25 @@ signoff-tile-eco:
 
 signoff-top-eco:
 	$(call signoff_run,dms_top_eco)
+
+# The 0.9 ns grade
+.PHONY: signoff-tile-fast signoff-top-fast own-checks-fast echo-bench-fast
+
+signoff-tile-fast:
+	$(call signoff_run,dms_tile_fast)
+
+signoff-top-fast:
+	$(call signoff_run,dms_top_fast)
+
+# The grade's own checks read its hand-off set, its sign-off runs and its functional
+# constraints; its echo bench runs the 1.1 sources, which are the grade's.
+own-checks-fast:
+	$(MAKE) -k own-checks CHECKS=build/checks-fast CHECK_HANDOFF=build/handoff-fast CHECK_GRADE=_fast \
+	  CHECK_TILE_SIGNOFF=build/signoff/dms_tile_fast CHECK_TOP_SIGNOFF=build/signoff/dms_top_fast
+
+echo-bench-fast: eco-sources
+	$(MAKE) echo-bench ECHO_BENCH_DIR=build/echo-fast RTL_FILES="$(addprefix $(ECO_SOURCES)/,$(RTL_FILES))" \
+	  ECHO_BENCH_FILES="$(addprefix $(ECO_SOURCES)/,$(ECHO_BENCH_FILES))"
 
 # The own checks and the echo bench of release 1.1 read its hand-off set, its sign-off runs
 # and its patched sources.
