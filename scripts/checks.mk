@@ -31,6 +31,10 @@ CHECK_TOP_SPEF_ss ?= $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef
 CHECK_TOP_SPEF_tt ?= $(CHECK_TOP_SIGNOFF)/parasitics/TT.spef
 CHECK_TOP_SPEF_ff ?= $(CHECK_TOP_SIGNOFF)/parasitics/FF.spef
 
+# A speed grade's checks read its own constraints of a mode where it has them (CHECK_GRADE=_fast).
+CHECK_GRADE ?=
+export CHECK_GRADE
+
 CHECK_MODES := func shift
 CHECK_TIMING_CORNERS := ss ff
 CHECK_ALL_CORNERS := ss tt ff

@@ -104,6 +104,12 @@ proc read_mode {level mode {sdc ""}} {
     set ::clock_tree_built 1
     if {$sdc eq ""} {
         set sdc constraints/dms_$level.$mode.sdc
+        # A speed grade (CHECK_GRADE, as _fast) reads its own file of a mode where it has
+        # one, and the released file of the others.
+        if {[info exists ::env(CHECK_GRADE)] && $::env(CHECK_GRADE) ne ""} {
+            set graded constraints/dms_$level$::env(CHECK_GRADE).$mode.sdc
+            if {[file exists $graded]} { set sdc $graded }
+        }
     }
     if {$level eq "top"} {
         read_top_sdc $sdc
@@ -154,7 +160,8 @@ proc check_annotation {} {
             if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} continue
             set net [get_nets -quiet -of_objects $driver]
         }
-        if {$net eq ""} continue
+        # An output left open, as a full adder's unused carry, has no net and loads nothing.
+        if {$net eq "" || $net eq "NULL"} continue
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
         if {[llength $loads]} {
             lappend missing $name

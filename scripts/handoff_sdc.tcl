@@ -19,14 +19,21 @@ read_verilog [input_file HANDOFF_NETLIST]
 link_design $level
 read_spef [input_file HANDOFF_SPEF]
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
+# A speed grade (HANDOFF_GRADE, as _fast) reads its own file of a mode where it has one.
+set constraints constraints/$level.$mode.sdc
+set grade [expr {[info exists ::env(HANDOFF_GRADE)] ? $::env(HANDOFF_GRADE) : ""}]
+if {$grade ne "" && [file exists constraints/$level$grade.$mode.sdc]} {
+    set constraints constraints/$level$grade.$mode.sdc
+}
+read_sdc $constraints
 read_spef [input_file HANDOFF_SPEF]
 
 write_sdc -no_timestamp -digits 6 $output.body
 
 # Header
 # The exceptions keep the reasons that the project's constraints give them, taken from the
-# comment line above each.
+# comment line above each in the released files. A speed grade's files repeat those
+# exceptions with the same comments.
 set reasons {}
 foreach file [lsort [glob constraints/$level.*.sdc]] {
     set previous ""
@@ -82,7 +89,7 @@ foreach line [split $body \n] {
 }
 set body [join $resolved \n]
 set channel [open $output w]
-puts $channel "# $level, $mode mode at [string toupper $corner]: the constraints of constraints/$level.$mode.sdc as read on the final layout"
+puts $channel "# $level, $mode mode at [string toupper $corner]: the constraints of $constraints as read on the final layout"
 puts $channel "# Times in ps, capacitance in fF. Port delays are on the ideal clock edge and include the clock arrival"
 puts $channel "# at the register nearest the mean arrival at this corner: [join [dict keys $pins] {, }]."
 foreach reason [lsort -unique $reasons] {
