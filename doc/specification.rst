@@ -548,3 +548,109 @@ all in ``func``. ``rst_n`` has 500 ps of input delay on ``clk`` and
 synchronizer stage is bounded at one ``clk`` period, with its clock latency
 ignored, because the port can change while the divider is held. Scan shift
 runs at 100 MHz.
+
+Speed grade 0.9 ns
+------------------
+
+The speed grade is the selector of release 1.1 at a core clock of 0.9 ns
+(1.11 GHz), for lower latency: the first result word leaves 61 cycles, 54.9
+ns, after the first candidate, against 61 ns at 1.0 GHz. Its function is that
+of release 1.1, from the 1.0 sources with the 1.1 patch applied; the RTL is
+not changed for it. Both levels are laid out again from a synthesis at the
+new period. The tile keeps the released outline (80.568 × 64.8 um), pins,
+pin layers and pin order, so that the integrator's abstract of the tile is
+the 1.1 one, and the top keeps its outline (562.464 × 151.2 um), pins, rows
+and channels. Sign-off holds both to the 1.1 layouts by a ``[frozen]``
+table of ports, pin shapes, pin order and outline.
+
+Clocks. ``clk`` has a period of 0.9 ns in ``func`` and 10 ns in ``shift``.
+``aclk`` is divided from it as in the released part, at 1.8 ns. Uncertainty,
+derates and corners are unchanged: 30 ps of setup uncertainty (60 ps on
+``aclk``) and 10 ps of hold, SS at 0.63 V and 100 °C with 5% OCV, and hold
+also at FF, in both modes.
+
+Port budgets. The block's budgets are absolute times that do not scale with
+the period. The released constraints write them as shares of the period; the
+grade's constraints write the times themselves:
+
+==========================  ===========  ===========  ===================
+port                        1.0 GHz      0.9 ns       left inside
+==========================  ===========  ===========  ===================
+candidate inputs            450 ps       450 ps       450 ps
+result outputs, axi_phase   400 ps       400 ps       500 ps
+``rst_n``                   500 ps       500 ps       400 ps
+AXI, each way (``aclk``)    900 ps       900 ps       900 ps of 1.8 ns
+``scan_en``                 200 ps       200 ps       700 ps
+``scan_in``, ``scan_out``   450, 400 ps  450, 400 ps  450, 500 ps
+``s_axi_aresetn`` bound     1.0 ns       0.9 ns       one ``clk`` period
+==========================  ===========  ===========  ===================
+
+Shift mode at 10 ns keeps the released constraints and budgets.
+
+Chain hop. The hop from a tile's output register to the next tile's input
+register is one cycle, split as at 1.0 GHz: each side is constrained with 0.6
+of the period outside, 0.54 ns of input and of output delay on the tile's
+ports, which leaves each side 0.36 ns for its own wire and buffering. At the
+1.1 layout, timed at 0.9 ns, the tile's chain input registers had 145.5 ps
+to spare and its output ports 113.7 ps, and flat timing of the whole block
+judges the real hop.
+
+Timing of the 1.1 layouts at 0.9 ns (run record ``grade-baseline-1``). The
+routed 1.1 tile misses setup at SS by 66.2 ps on 97 endpoints, all in lane
+stages 2, 4, 5 and 6, the window lists and the merge: ripple adders and
+multiplier rows of full adders, 850 to 910 ps of cell delay with under 4 ps
+of wire, mostly LVT already. The top misses by 46.6 ps on 32 endpoints, all
+in the status counters' 32-bit increments and the result registers' reset
+from ``rst_n``, and the 1.1 tile's view gives a minimum period 70 ps over
+0.9 ns. Hold holds at FF by 7.1 ps in the tile and 4.2 ps at the top.
+
+Threshold plan. The cause is cell delay, so the grade spends threshold
+voltage, not placement. The released levels use LVT and RVT and SLVT only in
+the top's clock trunk. In the grade every logic cell may take its SLVT twin,
+which has the same footprint and pins; flops, latches, clock gates and the
+clock buffers keep their flavour, so the trees, the scan chains and the
+clock targets stay as released, and XOR2 and XNOR2 stay out in SLVT as in
+RVT, since the kit's fast views of those lack an arc of their slow views.
+Ahead of each setup repair the flow swaps every logic cell whose worst
+output slack is under 15 ps for its SLVT twin, and the repair then sizes and
+buffers what is left; the resizer may also pick SLVT cells itself. On the
+1.1 layouts, swapping only the cells of failing paths closed the tile with
+320 SLVT cells (1.7%) and the top with 16, so the groups that take SLVT are
+those named above. SLVT is at most 25% of each level's cells, counted by the
+project's own checks on the hand-off set (and by the top's fill stage); the
+flow's swap stops at 20% of its own.
+
+Sizing, placement and the tree. Synthesis maps to LVT and RVT against the
+0.9 ns constraints, so its netlist is structured for the new period.
+Placement densities, the tile's clock-gate row under its clock pin, the
+trees, their buffer lists and the skew bound, hold repair with its 5 ps
+margin and the ECO rounds are the released ones. Insertion stays at most
+350 ps in the tile and 595 ps at the block (714 ps on ``aclk``), skew at
+most 80 ps in a tile and 100 ps across the block: the trees carry no
+period, and neither changes with the faster logic.
+
+AXI at 1.8 ns. The AXI paths run on ``aclk`` with 900 ps outside each way,
+so 900 ps of its 1.8 ns period, less 60 ps of uncertainty, are left inside,
+against 1.1 ns at 1.0 GHz. At the 1.1 layout timed so, the AXI slave's
+worst path had 208.6 ps to spare and the register file's 418.4 ps. The
+paths from ``clk`` registers into ``aclk`` registers and back keep a full
+``clk`` period or more, as the divider's phase gives them.
+
+Hold at FF. SLVT cells are faster at every corner, and a swapped cell on a
+path that also ends a short path could take hold away there. The swap is
+made only on cells whose setup is short, which lie on the long arithmetic
+paths; hold is then repaired at FF with the released margin of 5 ps, which
+covers the few picoseconds by which flat timing reads hold inside a tile
+worse than the tile alone.
+
+IR drop and power. Dynamic power grows with the frequency, by about 11%, and
+SLVT adds leakage on the cells that take it, about seven times their LVT
+leakage at SS. With 8.71 mW for the 1.1 tile at 1.0 GHz, the grade's tile is
+expected near 9.7 mW and the block near 120 mW. Static drop grows with the
+current: from 0.26% to about 0.3% in the tile and from 1.0% to about 1.1% at
+the top, against 1.2% and 1.8%. Sign-off measures both on the grade's
+layouts at the signed-off period.
+
+What the grade keeps. Throughput (25 cycles a crossing), latency in cycles
+(61, against 64), two cycles through each tile, the register map, resets,
+clock gates, scan chains and the tile's LEF are those of release 1.1.

@@ -183,6 +183,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,351 tile / 9,963 top own placed (1.1)
      - 2,792.0 / 1,558.2 (1.1)
 
+   * - `grade-baseline-1`_
+     - both, 1.1 layouts at 0.9 ns
+     - routed 1.1 layouts timed with the grade's constraints, no build
+     - -66.2 / -46.6
+     - -1,907 / -326
+     - +7.1 / +4.2 (FF)
+     - n/a
+     - n/a
+     - 18,351 tile / 9,963 top own placed (1.1)
+     - 2,792.0 / 1,558.2 (1.1)
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -198,3 +209,4 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _top-lists-final-1: top-lists-final-1.rst
 .. _eco-1.1-1: eco-1.1-1.rst
 .. _release-1.1: release-1.1.rst
+.. _grade-baseline-1: grade-baseline-1.rst
