@@ -388,17 +388,18 @@ ci:
 # each of them the sign-off of the tile and of the top, the project's own checks on its hand-off set and the
 # echo bench, which sign-off cannot run. Each signoff run ends on its verdict line; OPEN
 # passes only while every failure stands in signoff/pending.
+#
+# The grade's sign-offs run beside 1.0's, on 7 jobs against 1.0's 8, so that no more than 15
+# are busy; 1.0 and 1.1 keep the job count of their own release runs.
 signoff: views
-	$(MAKE) signoff-tile
-	$(MAKE) signoff-top
+	$(MAKE) -j 2 signoff-tile signoff-tile-fast
+	$(MAKE) -j 2 signoff-top signoff-top-fast
 	$(MAKE) -k own-checks
 	$(MAKE) echo-bench
 	$(MAKE) signoff-tile-eco
 	$(MAKE) signoff-top-eco
 	$(MAKE) -k own-checks-eco
 	$(MAKE) echo-bench-eco
-	$(MAKE) signoff-tile-fast
-	$(MAKE) signoff-top-fast
 	$(MAKE) -k own-checks-fast
 	$(MAKE) echo-bench-fast
 
@@ -407,9 +408,12 @@ SIGNOFF_VERDICTS := PASS|OPEN
 
 .PHONY: signoff-tile-eco signoff-top-eco own-checks-eco echo-bench-eco
 
+SIGNOFF_JOBS_dms_tile_fast := 7
+SIGNOFF_JOBS_dms_top_fast := 7
+
 # $(call signoff_run,CONFIGURATION)
 define signoff_run
-signoff run signoff/$(1).toml -j 8 $(SIGNOFF_FLAGS) | tee build/signoff-$(1).txt
+signoff run signoff/$(1).toml -j $(or $(SIGNOFF_JOBS_$(1)),8) $(SIGNOFF_FLAGS) | tee build/signoff-$(1).txt
 grep -qE '^SIGNOFF ($(SIGNOFF_VERDICTS))' build/signoff-$(1).txt
 endef
 

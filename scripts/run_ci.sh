@@ -35,16 +35,21 @@ signoff_partial() {
 rm -rf build/ci
 mkdir -p build/ci
 start=$SECONDS
-steps=(eco-sources top-function top-eco-function tile-function tile-eco-function echo-bench tile-layout tile-early top-synthesis top-early)
+steps=(eco-sources top-function top-eco-function grade-top-design grade-tile-design tile-function tile-eco-function echo-bench tile-layout tile-early top-synthesis top-early grade-tile-layout grade-tile-early grade-top-synthesis grade-top-early)
 
 # The release 1.1 sources, a copy with the patches of eco/ applied, which its checks read
 step eco-sources make eco-sources
 
 # Lanes 1 and 2, on five jobs each: the top's function checks of releases 1.0 and 1.1, whose
 # mutants take longest
-step top-function signoff_partial 5 build/signoff/ci-top-function signoff/dms_top.toml --only lock,design,bench,coverage,mutants &
+# The 0.9 ns grade's lock and design checks follow on these lanes. The grade's bench, coverage
+# and mutants are left out: its design files give exactly the bench files, runs, seconds and
+# instance of the 1.1 ones, whose checks run here.
+( step top-function signoff_partial 5 build/signoff/ci-top-function signoff/dms_top.toml --only lock,design,bench,coverage,mutants
+  step grade-top-design signoff_partial 5 build/signoff/ci-top-fast-design signoff/dms_top_fast.toml --only lock,design ) &
 lanes=$!
-step top-eco-function signoff_partial 5 build/signoff/ci-top-eco-function signoff/dms_top_eco.toml --only lock,design,bench,coverage,mutants &
+( step top-eco-function signoff_partial 5 build/signoff/ci-top-eco-function signoff/dms_top_eco.toml --only lock,design,bench,coverage,mutants
+  step grade-tile-design signoff_partial 5 build/signoff/ci-tile-fast-design signoff/dms_tile_fast.toml --only lock,design ) &
 lanes="$lanes $!"
 
 # Lane 3, also on five jobs: the tile's function checks of both releases and the echo
@@ -58,6 +63,14 @@ step tile-layout make tile-ci
 step tile-early signoff_partial 5 build/signoff/ci-tile-early signoff/dms_tile.toml --early build/dms_tile/global.def
 step top-synthesis make top-synth tile-views
 step top-early signoff_partial 5 build/signoff/ci-top-early signoff/dms_top.toml --early build/dms_top/synth.v
+
+# The 0.9 ns grade on the same lane: its tile through global placement with the floorplan
+# and scan check and the proof against the 1.1 RTL, its tile's views for the top's
+# synthesis, and the early run of each level
+step grade-tile-layout make tile-fast-ci
+step grade-tile-early signoff_partial 5 build/signoff/ci-tile-fast-early signoff/dms_tile_fast.toml --early build/dms_tile_fast/global.def
+step grade-top-synthesis make top-fast-synth
+step grade-top-early signoff_partial 5 build/signoff/ci-top-fast-early signoff/dms_top_fast.toml --early build/dms_top_fast/synth.v
 
 wait $lanes
 
