@@ -10,7 +10,9 @@ could show, each with its failing case. The table below keeps each finding
 with the fix that followed and the test or run that covers it. Rows R1 to
 R16 come from that review, C1 to C3 are the cases behind the later changes
 to the reset and push rules, and F1 to F13 were found in the review of those
-changes. In the table t counts cycles of ``clk`` in one tile, with t = 0 the
+changes. Rows G1 to G8 come from the review of the specification's section
+on the 0.9 ns speed grade, held with one reviewer who had no part in it, with
+the requirements, the specification and the section. In the table t counts cycles of ``clk`` in one tile, with t = 0 the
 cycle in which candidate 0 is in the tile's input register, and K stands for
 ``PAIRS_KEPT``.
 
@@ -545,6 +547,81 @@ of the gates and four lesser points.
        1.0 lacks it.
      - The specification, Windows; the interface description.
 
+   * - G1
+     - The grade divides ``aclk`` from a 0.9 ns clock, so AXI runs at
+       555.6 MHz, while the requirements and the integration notes give
+       500 MHz. A master on a free 500 MHz clock drifts 0.2 ns a cycle
+       against ``aclk``.
+     - high
+     - The specification states 555.6 MHz for the grade and that the master
+       runs at half the block's clock, aligned to ``axi_phase``. The
+       integration notes say so for the grade.
+     - The specification, Speed grade 0.9 ns; sign-off's sdc check with
+       ``aclk`` at 1.8 ns from the grade's limits.
+   * - G2
+     - The section did not say which clock the neighbours run on. A 25 ns
+       bunch spacing is 27.8 cycles at 0.9 ns, so crossings would come 27
+       or 28 cycles apart.
+     - medium
+     - The specification states that the candidate and result ports are
+       synchronous to ``clk``, so the sorter and the decision logic run on
+       the grade's clock, with a crossing every 25 cycles (22.5 ns). A
+       bench run with 27- and 28-cycle spacing was not added, since the
+       bench does not change for the grade, and stays open.
+     - The specification, Speed grade 0.9 ns; the bench's 25-cycle runs.
+   * - G3
+     - The section said that the tile's abstract is the 1.1 one, while the
+       grade's abstract adds the SLVT implant layers to its obstructions,
+       and it did not name the grade's new Liberty views.
+     - medium
+     - The specification says that the abstract equals 1.1's outside its
+       obstructions and replaces it, and that the new views at SS, TT and
+       FF are held within 10 ps of the routed tile.
+     - ``make handoff-fast`` (abstract against 1.1's); the own checks on
+       the grade's hand-off set (views against the routed tile).
+   * - G4
+     - The reason given for keeping XOR2 and XNOR2 out of SLVT was false:
+       the kit's SLVT views of those cells have every arc. XNOR2x2 ends the
+       worst stage-6 path.
+     - low
+     - The true reason is given in the specification and the flow: the
+       grade keeps the released cell set for those functions. Freeing them
+       is left for a run that needs it.
+     - The specification, Speed grade 0.9 ns; ``flow/grade/slvt.tcl``.
+   * - G5
+     - The baseline paragraph gave 850 to 910 ps of cell delay and under
+       4 ps of wire, and called the paths mostly LVT, while the record shows
+       835.5 to 911.9 ps, up to 5.1 ps of wire and stage 5 and the window
+       lists mostly RVT. SLVT leakage is some 45 times RVT's, not seven.
+     - low
+     - The figures are corrected, and the leakage is stated against both
+       flavours.
+     - Run record ``grade-baseline-1``; the grade's power in sign-off.
+   * - G6
+     - The 15 ps swap rule reaches the tile's chain output registers
+       (12.2 ps) and endpoints outside the named groups (3.0 ps), which the
+       section did not name.
+     - low
+     - The specification names them.
+     - The specification, Speed grade 0.9 ns.
+   * - G7
+     - The port table gave 450 and 400 ps for the scan ports and 200 ps for
+       ``scan_en``, while sign-off holds the scan ports to 200 ps in
+       ``func`` and ``func`` holds ``scan_en`` at 0. The reset bound scales
+       with the period, against the table's heading.
+     - low
+     - The specification says which figures are the constraints' and which
+       sign-off's, that ``scan_en``'s budget is the layout's, and states the
+       reset bound apart from the table.
+     - The specification, Speed grade 0.9 ns; sign-off's sdc check.
+   * - G8
+     - The hold argument named no figure, and the trial swap's hold at FF
+       was not timed.
+     - low
+     - The specification quotes the 1.1 figures (7.1 ps in the tile alone,
+       4.1 ps in flat timing), and the grade's sign-off and flat timing
+       judge hold after the swap.
+     - The grade's sign-off of both levels and its flat timing.
 The review also checked, and found to hold: that dist ≤ 2 is exactly deta ≤
 1 and fphi ≤ 1, with the phi fold (phi 0 and 575 are one step apart) and
 the eta sign; that a duplicate in the same cycle as a pair of the other lane
@@ -554,3 +631,11 @@ gates close earlier without starving another pair; that no register is added,
 so scan, reset, latency, throughput and pins are unchanged; and that the
 valid flag's D pin has 140 to 170 ps of setup slack at the slow corner in
 1.0, ahead of the one AND2 that the ECO adds.
+
+The review of the grade also checked, and found to hold: the latency of 61
+cycles, 54.9 ns; the budgets left inside (450, 500, 400 and 840 ps); the
+chain hop's 0.54 ns outside and 0.36 ns inside, and the quoted port slacks,
+recomputed from their paths; insertion and skew, which do not depend on the
+period; the failing endpoint counts; the SLVT shares against the 20% cap and
+the 25% limit; the power and IR-drop estimates; and the die areas,
+uncertainties, corners and shift period against the grade's limits.

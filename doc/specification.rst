@@ -561,10 +561,20 @@ new period. The tile keeps the released outline (80.568 × 64.8 um), pins,
 pin layers and pin order, so that the integrator's abstract of the tile is
 the 1.1 one, and the top keeps its outline (562.464 × 151.2 um), pins, rows
 and channels. Sign-off holds both to the 1.1 layouts by a ``[frozen]``
-table of ports, pin shapes, pin order and outline.
+table of ports, pin shapes, pin order and outline. The grade's abstract of
+the tile equals the 1.1 abstract line for line outside its obstructions,
+which gain the SLVT implant layers, so it replaces the 1.1 abstract in
+place. Its Liberty views at SS, TT and FF are new, written from the grade's
+routed tile, and are held within 10 ps of that tile at every port and corner
+by the project's own checks.
 
 Clocks. ``clk`` has a period of 0.9 ns in ``func`` and 10 ns in ``shift``.
-``aclk`` is divided from it as in the released part, at 1.8 ns. Uncertainty,
+``aclk`` is divided from it as in the released part, at 1.8 ns, so the AXI
+interface runs at 555.6 MHz in the grade, not at the released 500 MHz. The
+AXI master must run at half the block's clock, aligned to ``axi_phase`` as
+before. The candidate and result ports are synchronous to ``clk``, so the
+sorter and the decision logic run on the grade's clock too, and a crossing
+arrives every 25 of its cycles, 22.5 ns. Uncertainty,
 derates and corners are unchanged: 30 ps of setup uncertainty (60 ps on
 ``aclk``) and 10 ps of hold, SS at 0.63 V and 100 °C with 5% OCV, and hold
 also at FF, in both modes.
@@ -579,13 +589,16 @@ port                        1.0 GHz      0.9 ns       left inside
 candidate inputs            450 ps       450 ps       450 ps
 result outputs, axi_phase   400 ps       400 ps       500 ps
 ``rst_n``                   500 ps       500 ps       400 ps
-AXI, each way (``aclk``)    900 ps       900 ps       900 ps of 1.8 ns
-``scan_en``                 200 ps       200 ps       700 ps
+AXI, each way (``aclk``)    900 ps       900 ps       840 ps of 1.8 ns
 ``scan_in``, ``scan_out``   450, 400 ps  450, 400 ps  450, 500 ps
-``s_axi_aresetn`` bound     1.0 ns       0.9 ns       one ``clk`` period
 ==========================  ===========  ===========  ===================
 
-Shift mode at 10 ns keeps the released constraints and budgets.
+The table gives the figures of the constraints. Sign-off holds the scan ports
+to at least 200 ps in ``func``, as in release 1.1, and ``scan_en``, which
+``func`` holds at 0, keeps its 200 ps in the layout's constraints only.
+``s_axi_aresetn`` is not a budget: its path to the synchronizer stays bounded
+at one ``clk`` period, 0.9 ns in the grade. Shift mode at 10 ns keeps the
+released constraints and budgets.
 
 Chain hop. The hop from a tile's output register to the next tile's input
 register is one cycle, split as at 1.0 GHz: each side is constrained with 0.6
@@ -597,9 +610,11 @@ judges the real hop.
 
 Timing of the 1.1 layouts at 0.9 ns (run record ``grade-baseline-1``). The
 routed 1.1 tile misses setup at SS by 66.2 ps on 97 endpoints, all in lane
-stages 2, 4, 5 and 6, the window lists and the merge: ripple adders and
-multiplier rows of full adders, 850 to 910 ps of cell delay with under 4 ps
-of wire, mostly LVT already. The top misses by 46.6 ps on 32 endpoints, all
+stages 2, 4, 5 and 6, the window lists and the merge: ripple adders,
+multiplier rows of full adders and compares, 835 to 912 ps of cell delay
+with at most 5 ps of wire. The worst paths of stages 2, 4 and 6 and of the
+merge are mostly LVT already, those of stage 5 and of the window lists
+mostly RVT. The top misses by 46.6 ps on 32 endpoints, all
 in the status counters' 32-bit increments and the result registers' reset
 from ``rst_n``, and the 1.1 tile's view gives a minimum period 70 ps over
 0.9 ns. Hold holds at FF by 7.1 ps in the tile and 4.2 ps at the top.
@@ -609,14 +624,19 @@ voltage, not placement. The released levels use LVT and RVT and SLVT only in
 the top's clock trunk. In the grade every logic cell may take its SLVT twin,
 which has the same footprint and pins; flops, latches, clock gates and the
 clock buffers keep their flavour, so the trees, the scan chains and the
-clock targets stay as released, and XOR2 and XNOR2 stay out in SLVT as in
-RVT, since the kit's fast views of those lack an arc of their slow views.
-Ahead of each setup repair the flow swaps every logic cell whose worst
-output slack is under 15 ps for its SLVT twin, and the repair then sizes and
-buffers what is left; the resizer may also pick SLVT cells itself. On the
-1.1 layouts, swapping only the cells of failing paths closed the tile with
-320 SLVT cells (1.7%) and the top with 16, so the groups that take SLVT are
-those named above. SLVT is at most 25% of each level's cells, counted by the
+clock targets stay as released. XOR2 and XNOR2 keep the released cell set
+for those functions, LVT only, since the released flow bars their RVT twins,
+whose fast views lack an arc of their slow views. Their SLVT views have the
+full arcs, so they can be freed in a later run, which the first build did
+not need. Ahead of each setup repair the flow swaps every logic cell whose
+worst output slack is under 15 ps for its SLVT twin, and the repair then
+sizes and buffers what is left. The resizer may also pick SLVT cells itself.
+On the 1.1 layouts, swapping only the cells of failing paths closed the tile
+with 320 SLVT cells (1.7%) and the top with 16. Under the 15 ps rule the
+tile's chain output registers (12.2 ps) and some of the 3,255 endpoints
+outside the named groups (worst 3.0 ps) take SLVT as well, and at the top the swapped
+cells lie on the status counters and on the ``rst_n`` fan-out into the
+result registers. SLVT is at most 25% of each level's cells, counted by the
 project's own checks on the hand-off set (and by the top's fill stage); the
 flow's swap stops at 20% of its own.
 
@@ -638,14 +658,16 @@ paths from ``clk`` registers into ``aclk`` registers and back keep a full
 
 Hold at FF. SLVT cells are faster at every corner, and a swapped cell on a
 path that also ends a short path could take hold away there. The swap is
-made only on cells whose setup is short, which lie on the long arithmetic
-paths; hold is then repaired at FF with the released margin of 5 ps, which
-covers the few picoseconds by which flat timing reads hold inside a tile
-worse than the tile alone.
+made only on cells whose setup is short, and hold is repaired at FF after
+it with the released margin of 5 ps. At release 1.1 that margin left 7.1 ps
+of hold in the tile alone and 4.1 ps in flat timing of the block, so flat
+timing read hold inside a tile up to 3 ps worse than the tile alone. The
+grade's sign-off and flat timing judge hold at FF after the swap.
 
 IR drop and power. Dynamic power grows with the frequency, by about 11%, and
-SLVT adds leakage on the cells that take it, about seven times their LVT
-leakage at SS. With 8.71 mW for the 1.1 tile at 1.0 GHz, the grade's tile is
+SLVT adds leakage on the cells that take it, about six times their LVT
+leakage at SS and some 45 times their RVT leakage, a few microwatts for the
+share planned. With 8.71 mW for the 1.1 tile at 1.0 GHz, the grade's tile is
 expected near 9.7 mW and the block near 120 mW. Static drop grows with the
 current: from 0.26% to about 0.3% in the tile and from 1.0% to about 1.1% at
 the top, against 1.2% and 1.8%. Sign-off measures both on the grade's

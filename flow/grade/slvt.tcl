@@ -10,8 +10,9 @@
 
 set grade_slvt_lef asap7sc7p5t_28_SL_1x_220121a
 
-# Flops, latches and clock gates keep LVT; XOR2 and XNOR2 are left out in SLVT as in RVT,
-# since the kit's fast views of the other flavours lack an arc of their slow views.
+# Flops, latches and clock gates keep LVT. XOR2 and XNOR2 keep the released cell set, LVT
+# only: the released flow bars their RVT twins, whose fast views lack an arc of the slow
+# ones. The SLVT views have every arc, so these could be freed if a run needs them.
 set grade_slvt_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL
     DLL*_ASAP7_75t_SL XOR2x*_ASAP7_75t_SL XNOR2x*_ASAP7_75t_SL}
 
