@@ -172,8 +172,11 @@ $(eval $(call fast_stage,$(FAST_TOP),eco,$(FAST_TOP)/routed.odb,flow/dms_top/eco
 $(eval $(call fast_stage,$(FAST_TOP),final,$(FAST_TOP)/eco.odb,flow/dms_top/finish.tcl,top_layout_stage_corners,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW),$(FAST_TOP_STAMPED) $(FAST_TOP_CORNER_VIEWS),$(FAST_TOP_SETTINGS)))
 
 # GDS: the top's own cells, the tiles as empty cells of their abstract's size, and the
-# grade's tile GDS in their place
-FAST_TOP_GDS_VIEWS := $(FAST_GDS_VIEWS) --lef $(abspath $(FAST_VIEWS)/dms_tile.lef)
+# grade's tile GDS in their place. The tile's abstract joins the one list of LEFs, since a
+# second --lef would replace the first.
+FAST_TOP_GDS_VIEWS := --tech $(KIT)/KLayout/asap7.lyt \
+	--lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(FAST_VIEWS)/dms_tile.lef) \
+	--cells $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(FAST_TOP)/gds.sha: $(FAST_TOP)/final.odb $(FAST_TILE)/final.gds FORCE
 	$(call stamp,$(FAST_TOP)/final.def $(FAST_VIEWS)/dms_tile.lef $(FAST_TILE)/final.gds scripts/def2gds.py scripts/merge_gds.py,$(FAST_TOP_GDS_VIEWS))

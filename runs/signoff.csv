@@ -27,6 +27,20 @@ dms_tile_eco,setup_slack_ns,0.033792
 dms_tile_eco,synth_cells,16842
 dms_tile_eco,timed_endpoints,13100
 dms_tile_eco,wire_length_um,89204.6
+dms_tile_fast,bench_cycles_per_event,25
+dms_tile_fast,bench_first_word_latency_cycles,61
+dms_tile_fast,cell_area_um2,2790.76
+dms_tile_fast,core_area_um2,4911.48
+dms_tile_fast,die_area_um2,5220.81
+dms_tile_fast,excepted_endpoints,0
+dms_tile_fast,exceptions,2
+dms_tile_fast,hold_slack_ns,0.006428
+dms_tile_fast,period_ns,0.9
+dms_tile_fast,power_mw,9.74185
+dms_tile_fast,setup_slack_ns,0.03337
+dms_tile_fast,synth_cells,17016
+dms_tile_fast,timed_endpoints,13100
+dms_tile_fast,wire_length_um,89793.2
 dms_top,bench_cycles_per_event,25
 dms_top,bench_first_word_latency_cycles,61
 dms_top,cell_area_um2,1558.21
@@ -57,3 +71,18 @@ dms_top_eco,setup_slack_ns,0.053443
 dms_top_eco,synth_cells,6102
 dms_top_eco,timed_endpoints,11754
 dms_top_eco,wire_length_um,60794.2
+dms_top_fast,bench_cycles_per_event,25
+dms_top_fast,bench_first_word_latency_cycles,61
+dms_top_fast,cell_area_um2,1529.89
+dms_top_fast,core_area_um2,81980.2
+dms_top_fast,die_area_um2,85044.6
+dms_top_fast,excepted_endpoints,4
+dms_top_fast,exceptions,6
+dms_top_fast,hold_slack_ns,0.006943
+dms_top_fast,max_delays_ns,10.9
+dms_top_fast,period_ns,0.9
+dms_top_fast,power_mw,120.707
+dms_top_fast,setup_slack_ns,0.106026
+dms_top_fast,synth_cells,6087
+dms_top_fast,timed_endpoints,11754
+dms_top_fast,wire_length_um,60419.7
