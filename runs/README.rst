@@ -194,6 +194,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,351 tile / 9,963 top own placed (1.1)
      - 2,792.0 / 1,558.2 (1.1)
 
+   * - `grade-build-1`_
+     - both, 0.9 ns grade
+     - first build and sign-off: tile PASS, top drc and lvs failed on a GDS without the kit's LEFs, fixed
+     - +33.4 / +106.0
+     - 0
+     - +6.4 / +6.9 (FF)
+     - 0
+     - 0 (stock-only markers aside) tile, top failed then
+     - 18,342 tile / 9,592 top own placed
+     - 2,790.8 / 1,529.9
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -210,3 +221,4 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _eco-1.1-1: eco-1.1-1.rst
 .. _release-1.1: release-1.1.rst
 .. _grade-baseline-1: grade-baseline-1.rst
+.. _grade-build-1: grade-build-1.rst
