@@ -546,7 +546,6 @@ of the gates and four lesser points.
      - Both documents give the rule as part of release 1.1 and say that
        1.0 lacks it.
      - The specification, Windows; the interface description.
-
    * - G1
      - The grade divides ``aclk`` from a 0.9 ns clock, so AXI runs at
        555.6 MHz, while the requirements and the integration notes give
@@ -622,6 +621,7 @@ of the gates and four lesser points.
        4.1 ps in flat timing), and the grade's sign-off and flat timing
        judge hold after the swap.
      - The grade's sign-off of both levels and its flat timing.
+
 The review also checked, and found to hold: that dist ≤ 2 is exactly deta ≤
 1 and fphi ≤ 1, with the phi fold (phi 0 and 575 are one step apart) and
 the eta sign; that a duplicate in the same cycle as a pair of the other lane

@@ -28,38 +28,38 @@ Tile, worst setup slack by group and the worst path of each, in ps (cell and
 wire delay of the data path, setup time, capture less launch clock latency,
 and the path's cells as LVT / RVT / SLVT):
 
-=======================  =====  ======  =====  =====  =====  =====  =======
-group                    timed  failing worst  cells  wires  skew   flavour
-=======================  =====  ======  =====  =====  =====  =====  =======
-chain input registers    94     0       145.5  117.2  17.4   -26.8  0/2/0
-lane stage 1             36     0       32.9   799.5  2.6    -18.7  5/11/0
-lane stage 2             138    10      -56.0  888.9  3.4    -9.7   20/3/0
-lane stage 3             118    0       45.4   782.2  11.2   -8.3   2/14/0
-lane stage 4             94     2       -11.1  853.6  1.8    -9.4   18/4/0
-lane stage 5             112    39      -61.1  898.7  3.1    -4.8   7/9/0
-lane stage 6             76     13      -66.2  911.9  2.9    -6.1   25/0/0
-window lists             832    27      -37.8  864.7  5.1    -15.2  11/12/0
-merge                    870    6       -7.9   835.5  4.9    -14.4  19/3/0
-chain output registers   95     0       12.2   795.4  17.6   -14.9  18/3/0
-output ports             99     0       113.7  208.2  9.7    1.6    2/1/0
-=======================  =====  ======  =====  =====  =====  =====  =======
+======================  =====  =======  =====  =====  =====  =====  =======
+group                   timed  failing  worst  cells  wires  skew   flavour
+======================  =====  =======  =====  =====  =====  =====  =======
+chain input registers   94     0        145.5  117.2  17.4   -26.8  0/2/0
+lane stage 1            36     0        32.9   799.5  2.6    -18.7  5/11/0
+lane stage 2            138    10       -56.0  888.9  3.4    -9.7   20/3/0
+lane stage 3            118    0        45.4   782.2  11.2   -8.3   2/14/0
+lane stage 4            94     2        -11.1  853.6  1.8    -9.4   18/4/0
+lane stage 5            112    39       -61.1  898.7  3.1    -4.8   7/9/0
+lane stage 6            76     13       -66.2  911.9  2.9    -6.1   25/0/0
+window lists            832    27       -37.8  864.7  5.1    -15.2  11/12/0
+merge                   870    6        -7.9   835.5  4.9    -14.4  19/3/0
+chain output registers  95     0        12.2   795.4  17.6   -14.9  18/3/0
+output ports            99     0        113.7  208.2  9.7    1.6    2/1/0
+======================  =====  =======  =====  =====  =====  =====  =======
 
 The anchors, stage 7, the partner stage and the configuration have 140 ps
 or more. Top, the same way:
 
-=======================  =====  ======  =====  =====  =====  =====  =======
-group                    timed  failing worst  cells  wires  skew   flavour
-=======================  =====  ======  =====  =====  =====  =====  =======
-candidate buffer         1327   0       127.0  171.9  2.6    -51.8  0/4/0
-result path              102    25      -12.0  288.9  17.3   -47.9  1/6/0
-status counters          265    7       -46.6  882.8  4.3    -12.8  22/2/0
-registers                232    0       418.4  352.4  11.8   -31.0  1/4/0
-AXI slave                85     0       208.6  560.3  14.4   -31.5  1/10/0
-configuration sender     279    0       89.8   731.8  15.6   -14.4  3/9/0
-resets and divider       13     0       106.2  195.0  4.8    -48.1  0/5/0
-tile inputs              1176   0       111.2  86.7   23.3   -182.7 0/2/0
-output ports             89     0       232.9  218.2  19.5   0.6    1/3/0
-=======================  =====  ======  =====  =====  =====  =====  =======
+====================  =====  =======  =====  =====  =====  ======  =======
+group                 timed  failing  worst  cells  wires  skew    flavour
+====================  =====  =======  =====  =====  =====  ======  =======
+candidate buffer      1327   0        127.0  171.9  2.6    -51.8   0/4/0
+result path           102    25       -12.0  288.9  17.3   -47.9   1/6/0
+status counters       265    7        -46.6  882.8  4.3    -12.8   22/2/0
+registers             232    0        418.4  352.4  11.8   -31.0   1/4/0
+AXI slave             85     0        208.6  560.3  14.4   -31.5   1/10/0
+configuration sender  279    0        89.8   731.8  15.6   -14.4   3/9/0
+resets and divider    13     0        106.2  195.0  4.8    -48.1   0/5/0
+tile inputs           1176   0        111.2  86.7   23.3   -182.7  0/2/0
+output ports          89     0        232.9  218.2  19.5   0.6     1/3/0
+====================  =====  =======  =====  =====  =====  ======  =======
 
 Cause. Every failing path is cell delay: 850 to 910 ps of cells against 2 to
 5 ps of wire, with the clock skew small or helping. The tile's are the

@@ -15,24 +15,22 @@ placed, clock and routed stages). Fill failed at first on the tile
 (``DPL-0050``, no filler for the SLVT implant), and the grade's fill stage now
 adds the SLVT fillers to the released list.
 
-=====================================  =============  =============
-figure (SS unless named)               tile           top
-=====================================  =============  =============
-setup slack, flow after routing        +24.7 ps       +24.7 ps
-setup slack, sign-off                  +33.4 ps       +106.0 ps
-hold slack at FF, sign-off             +6.4 ps        +6.9 ps
-flat timing, func                      +33.2 / +6.4 ps (setup SS / hold FF)
-SLVT share (own check)                 884 of 18,342  241 of 9,592
-                                       (4.8%)         (2.5%)
-clk insertion / skew                   170.9 / 8.6    381.7 / 33.8 ps
-                                       ps
-aclk insertion / skew                                 360.2 / 1.9 ps
-trunk to the tile clk pins                            201.7 to 219.9 ps
-tile views against the routed tile     6.8 / 4.6 / 2.9 ps (SS / TT / FF)
-static IR drop, VDD / VSS              0.33 / 0.25%   1.11 / 1.04%
-power at TT                            9.742 mW       120.7 mW
-cell area                              2,790.8 um²    1,529.9 um²
-=====================================  =============  =============
+================================  ======================  ======================
+figure (SS unless named)          tile                    top
+================================  ======================  ======================
+setup slack, flow after fill      +28.2 ps                +99.0 ps
+setup slack, sign-off             +33.4 ps                +106.0 ps
+hold slack at FF, sign-off        +6.4 ps                 +6.9 ps
+flat timing, func, SS / FF                                +33.2 / +6.4 ps
+SLVT share (own check)            884 of 18,342 (4.8%)    241 of 9,592 (2.5%)
+clk insertion / skew              170.9 / 8.6 ps          381.7 / 33.8 ps
+aclk insertion / skew                                     360.2 / 1.9 ps
+trunk to the tile clk pins                                201.7 to 219.9 ps
+views against the routed tile     6.8 / 4.6 / 2.9 ps      (SS / TT / FF)
+static IR drop, VDD / VSS         0.33 / 0.25%            1.11 / 1.04%
+power at TT                       9.742 mW                120.7 mW
+cell area                         2,790.8 um²             1,529.9 um²
+================================  ======================  ======================
 
 Sign-off of the tile gave SIGNOFF PASS with 28 checks. The top's run gave
 28 passes and two failures, drc and lvs::
