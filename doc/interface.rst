@@ -96,37 +96,37 @@ Addresses are byte addresses of 32-bit registers. Bits 1:0 of an address are
 ignored. Unused bits read as zero and ignore writes. Writes honour
 ``s_axi_wstrb`` byte by byte.
 
-=======  ===============  ======  ==========  ======================================
-address  name             access  reset       fields
-=======  ===============  ======  ==========  ======================================
-0x000    ``CTRL``         W       0           bit 0 PUSH: write 1 to request a push
-                                              of the settings
-0x004    ``STATUS``       R       0           bit 0 PUSH_BUSY
-0x010    ``WIN_LOW[0]``   RW      0x000000    23:0 lower m2 bound, inclusive
-0x014    ``WIN_HIGH[0]``  RW      0xFFFFFF    23:0 upper m2 bound, inclusive
-0x018    ``WIN_CTRL[0]``  RW      0           bit 0 ENABLE, bit 1 OPPOSITE
-0x020    ``WIN_LOW[1]``   RW      0x000000    as window 0
-0x024    ``WIN_HIGH[1]``  RW      0xFFFFFF
-0x028    ``WIN_CTRL[1]``  RW      0
-0x030    ``WIN_LOW[2]``   RW      0x000000
-0x034    ``WIN_HIGH[2]``  RW      0xFFFFFF
-0x038    ``WIN_CTRL[2]``  RW      0
-0x040    ``WIN_LOW[3]``   RW      0x000000
-0x044    ``WIN_HIGH[3]``  RW      0xFFFFFF
-0x048    ``WIN_CTRL[3]``  RW      0
-0x050    ``ISO_CUT``      RW      0xFF        7:0 isolation cut, inclusive
-0x054    ``CONE_R2``      RW      0           18:0 cone radius squared, in bins²
-0x058    ``QUALITY_MIN``  RW      0           3:0 least quality that takes part
-0x080    ``EVENT_COUNT``  R       0           accepted crossings
-0x084    ``WIN_COUNT[0]`` R       0           crossings with ``res_window[0]`` set
-0x088    ``WIN_COUNT[1]`` R       0
-0x08C    ``WIN_COUNT[2]`` R       0
-0x090    ``WIN_COUNT[3]`` R       0
-0x094    ``FRAMING_ERRORS`` R     0           ignored ``cand_first``
-0x098    ``PHI_ERRORS``   R       0           valid candidates with phi of 576 or more
-0x09C    ``ECHO_ERRORS``  R       0           pushes whose echo differed
-0x0F0    ``ID``           R       0x444D530K  0x444D5300 plus K (``PAIRS_KEPT``)
-=======  ===============  ======  ==========  ======================================
+=======  ==================  ======  ==========  ======================================
+address  name                access  reset       fields
+=======  ==================  ======  ==========  ======================================
+0x000    ``CTRL``            W       0           bit 0 PUSH: write 1 to request a push
+                                                 of the settings
+0x004    ``STATUS``          R       0           bit 0 PUSH_BUSY
+0x010    ``WIN_LOW[0]``      RW      0x000000    23:0 lower m2 bound, inclusive
+0x014    ``WIN_HIGH[0]``     RW      0xFFFFFF    23:0 upper m2 bound, inclusive
+0x018    ``WIN_CTRL[0]``     RW      0           bit 0 ENABLE, bit 1 OPPOSITE
+0x020    ``WIN_LOW[1]``      RW      0x000000    as window 0
+0x024    ``WIN_HIGH[1]``     RW      0xFFFFFF
+0x028    ``WIN_CTRL[1]``     RW      0
+0x030    ``WIN_LOW[2]``      RW      0x000000
+0x034    ``WIN_HIGH[2]``     RW      0xFFFFFF
+0x038    ``WIN_CTRL[2]``     RW      0
+0x040    ``WIN_LOW[3]``      RW      0x000000
+0x044    ``WIN_HIGH[3]``     RW      0xFFFFFF
+0x048    ``WIN_CTRL[3]``     RW      0
+0x050    ``ISO_CUT``         RW      0xFF        7:0 isolation cut, inclusive
+0x054    ``CONE_R2``         RW      0           18:0 cone radius squared, in bins²
+0x058    ``QUALITY_MIN``     RW      0           3:0 least quality that takes part
+0x080    ``EVENT_COUNT``     R       0           accepted crossings
+0x084    ``WIN_COUNT[0]``    R       0           crossings with ``res_window[0]`` set
+0x088    ``WIN_COUNT[1]``    R       0
+0x08C    ``WIN_COUNT[2]``    R       0
+0x090    ``WIN_COUNT[3]``    R       0
+0x094    ``FRAMING_ERRORS``  R       0           ignored ``cand_first``
+0x098    ``PHI_ERRORS``      R       0           valid candidates with phi of 576 or more
+0x09C    ``ECHO_ERRORS``     R       0           pushes whose echo differed
+0x0F0    ``ID``              R       0x444D530K  0x444D5300 plus K (``PAIRS_KEPT``)
+=======  ==================  ======  ==========  ======================================
 
 The settings registers (0x010 to 0x058) are reset by ``s_axi_aresetn`` and
 kept through ``rst_n``. The status counters (0x080 to 0x09C) count on
