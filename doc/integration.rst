@@ -231,3 +231,56 @@ power rises from 8.708 to 8.711 mW and the block's from 107.93 to 107.97 mW.
 A chip that was timed with the 1.0 views needs no new margin, but it should
 take the 1.1 set, because the netlist, parasitics and GDS of the tile
 differ.
+
+Speed grade 0.9 ns
+------------------
+
+The speed grade is the 1.1 selector laid out again at a core clock of 0.9
+ns (1.11 GHz), for a first result word 54.9 ns after the first candidate
+(see the specification, Speed grade 0.9 ns). ``make views`` writes its
+hand-off set into ``build/handoff-fast/``, with the same files as the 1.0
+and 1.1 sets. Every figure below is from the grade's sign-off and own checks
+in the release build (run record ``release-1.2``).
+
+What the integrator keeps. The block's outline, pins, pin layers and order,
+supply pins and straps, resets, scan chains, register map, port budgets and
+cycle counts are those of 1.1, and the tile's abstract equals the 1.1 one
+outside its obstructions, which gain the SLVT implant layers. A floorplan
+made for 1.1 takes the grade unchanged.
+
+What changes. ``clk`` runs at 0.9 ns, and ``aclk``, still divided by two, at
+1.8 ns (555.6 MHz). The AXI master must run at half the block's clock,
+aligned to ``axi_phase`` as before, not on a free 500 MHz clock. The
+sorter and the decision logic drive and take the candidate and result ports
+on the grade's ``clk``, so a crossing arrives every 25 cycles of 0.9 ns. The
+port budgets are the same absolute times: 450 ps on the candidates, 400 ps
+on the results and 900 ps each way on AXI, which is half of the ``aclk``
+period in the grade. The tile's Liberty views, netlists, parasitics, DEF and
+GDS of both levels are new, and the block now holds SLVT logic cells (4.8%
+of the tile's cells and 2.5% of the top's own). The GDS needs the kit's
+SLVT cell layouts beside the LVT and RVT ones.
+
+Clock insertion from the ``clk`` pin, with 5% OCV:
+
+==========================  ==========  ========  ========  ========
+path                        budget      SS        TT        FF
+==========================  ==========  ========  ========  ========
+``clk`` to every register   595 ps      381.7 ps  302.9 ps  261.5 ps
+``clk`` to the tiles' pins  245 ps      201.7 to  153.0 to  126.3 to
+                                        219.9 ps  179.7 ps  159.4 ps
+``aclk`` registers          714 ps      360.2 ps  266.3 ps  214.6 ps
+skew, ``clk`` / ``aclk``    100 ps      33.8 /    46.7 /    55.8 /
+                                        1.9 ps    2.0 ps    2.2 ps
+==========================  ==========  ========  ========  ========
+
+Power and drop. At TT on the workload the block takes 120.7 mW, against
+107.97 mW for 1.1 at 1.0 GHz, and each tile 9.742 mW against 8.711 mW. The
+static drop at the block's M7 pins is 1.11% (VDD) and 1.04% (VSS), worst at
+T4, and 0.33% and 0.25% inside the tile, within the 1.8% and 1.2% shares.
+The chip's grid must hold the drop to the block's pins within its share at
+the higher current.
+
+Timing. Sign-off gives +33.4 ps of setup at SS and +6.4 ps of hold at FF in
+the tile, +106.0 ps and +6.9 ps at the top, and flat timing of the block
++33.2 ps and +6.4 ps. A chip that integrates the grade must take the whole
+``build/handoff-fast/`` set, since no view of 1.0 or 1.1 holds for it.
