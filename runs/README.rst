@@ -205,6 +205,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,342 tile / 9,592 top own placed
      - 2,790.8 / 1,529.9
 
+   * - `release-1.2`_
+     - both, releases 1.0 and 1.1 and the 0.9 ns grade
+     - ``make release`` from an empty build folder, SIGNOFF PASS in all six configurations with the release bars
+     - +33.4 / +106.0 (grade)
+     - 0
+     - +6.4 / +6.9 (FF, grade)
+     - 0
+     - 0 (stock-only markers aside)
+     - 18,342 tile / 9,592 top own placed (grade)
+     - 2,790.8 / 1,529.9 (grade)
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -222,3 +233,4 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _release-1.1: release-1.1.rst
 .. _grade-baseline-1: grade-baseline-1.rst
 .. _grade-build-1: grade-build-1.rst
+.. _release-1.2: release-1.2.rst

@@ -48,6 +48,6 @@ the release build judges both.
 The project's own checks on the grade's hand-off set all passed: scan
 through the four chains of the tile and of the block, the reset from x,
 flat timing in both modes at SS and FF, the targets above, clock slew, the
-chain pins, and hand-off timing within 0.1 ps of sign-off. The tile's
+chain pins, and hand-off timing within 0.3 ps of sign-off. The tile's
 abstract equals the 1.1 abstract outside its obstructions, which gain the
 SLVT implant layers.
