@@ -92,6 +92,8 @@ $(FAST_TILE)/final.png: $(FAST_TILE)/picture.sha
 $(FAST_TILE)/equivalence.sha: $(FAST_TILE)/global.odb FORCE
 	$(call stamp,$< $(FAST_TILE)/synth.v $(TILE_ECO_RTL) $(EQUIVALENCE_SCRIPTS),$(value equivalence))
 
+# The placed netlist holds SLVT cells, whose views the proof reads beside the released ones.
+$(FAST_TILE)/equivalence/pass: KIT_LIBS += $(foreach group,SEQ INVBUF SIMPLE AO OA,$(lastword $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_nldm_2*.lib*))))
 $(FAST_TILE)/equivalence/pass: $(FAST_TILE)/equivalence.sha
 	$(call equivalence,dms_tile,$(FAST_TILE)/global.odb,$(FAST_TILE)/synth_stages,$(FAST_TILE)/equivalence,$(TILE_ECO_RTL),rst_n)
 	touch $@

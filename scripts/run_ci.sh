@@ -69,7 +69,7 @@ step top-early signoff_partial 5 build/signoff/ci-top-early signoff/dms_top.toml
 # synthesis, and the early run of each level
 step grade-tile-layout make tile-fast-ci
 step grade-tile-early signoff_partial 5 build/signoff/ci-tile-fast-early signoff/dms_tile_fast.toml --early build/dms_tile_fast/global.def
-step grade-top-synthesis make top-fast-synth
+step grade-top-synthesis make top-fast-synth tile-fast-views
 step grade-top-early signoff_partial 5 build/signoff/ci-top-fast-early signoff/dms_top_fast.toml --early build/dms_top_fast/synth.v
 
 wait $lanes
