@@ -216,6 +216,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,342 tile / 9,592 top own placed (grade)
      - 2,790.8 / 1,529.9 (grade)
 
+   * - `power-breakdown-1`_
+     - both, 1.1 layouts
+     - sign-off's TT power of the 1.1 layouts split by class and unit, no build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18,351 tile / 9,963 top own (1.1)
+     - n/a
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -234,3 +245,4 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _grade-baseline-1: grade-baseline-1.rst
 .. _grade-build-1: grade-build-1.rst
 .. _release-1.2: release-1.2.rst
+.. _power-breakdown-1: power-breakdown-1.rst
