@@ -279,6 +279,12 @@ eco: tile-eco-gds tile-eco-equivalence tile-eco-views top-eco-synth top-eco-fina
 include flow/grade.mk
 
 # ---------------------------------------------------------------------------------------
+# Power recovery
+# ---------------------------------------------------------------------------------------
+
+include flow/lp.mk
+
+# ---------------------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------------------
 
@@ -325,19 +331,21 @@ HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
 $(call check_session,scripts/handoff_timing.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).timing.log)
 endef
 
-# Release 1.0 goes to build/handoff, release 1.1 to build/handoff-1.1 and the 0.9 ns grade,
-# whose functional constraints are its own, to build/handoff-fast.
+# Release 1.0 goes to build/handoff, release 1.1 to build/handoff-1.1, the 0.9 ns grade, whose
+# functional constraints are its own, to build/handoff-fast and the power recovery to
+# build/handoff-lp.
 HANDOFF_GRADE :=
 HANDOFF_TILE := $(TILE)
 HANDOFF_TOP := $(TOP)
 HANDOFF_VIEWS := $(VIEWS)
 
 .PHONY: views handoff-set
-views: tile-gds top-gds tile-views eco fast
+views: tile-gds top-gds tile-views eco fast lp
 	$(MAKE) handoff-set
 	$(MAKE) handoff-set HANDOFF=build/handoff-1.1 HANDOFF_TILE=$(TILE_ECO) HANDOFF_TOP=$(TOP_ECO) HANDOFF_VIEWS=$(ECO_VIEWS)
 	python3 scripts/compare_views.py build/handoff/dms_tile build/handoff-1.1/dms_tile | tee build/handoff-1.1/view_changes.txt
 	$(MAKE) handoff-fast
+	$(MAKE) handoff-lp
 
 # The 0.9 ns grade's set. Its tile is a drop-in for 1.1's: the abstract outside its
 # obstructions, which gain the SLVT implant layers, must equal the 1.1 abstract line for line.
@@ -347,6 +355,15 @@ handoff-fast: fast tile-eco-views
 	diff <(sed '/^  OBS/,/^  END/d' $(ECO_VIEWS)/dms_tile.lef) <(sed '/^  OBS/,/^  END/d' build/handoff-fast/dms_tile/dms_tile.lef) \
 	  > build/handoff-fast/lef_changes.txt && echo "handoff-fast: the tile's abstract equals 1.1's but for its obstructions" \
 	  || { head -20 build/handoff-fast/lef_changes.txt; echo "handoff-fast: the tile's abstract differs from 1.1's"; exit 1; }
+
+# The recovered part's set. Its tile is a drop-in for 1.1's: the abstract outside its
+# obstructions must equal the 1.1 abstract line for line.
+.PHONY: handoff-lp
+handoff-lp: lp tile-eco-views
+	$(MAKE) handoff-set HANDOFF=build/handoff-lp HANDOFF_TILE=$(LP_TILE) HANDOFF_TOP=$(LP_TOP) HANDOFF_VIEWS=$(LP_VIEWS)
+	diff <(sed '/^  OBS/,/^  END/d' $(ECO_VIEWS)/dms_tile.lef) <(sed '/^  OBS/,/^  END/d' build/handoff-lp/dms_tile/dms_tile.lef) \
+	  > build/handoff-lp/lef_changes.txt && echo "handoff-lp: the tile's abstract equals 1.1's but for its obstructions" \
+	  || { head -20 build/handoff-lp/lef_changes.txt; echo "handoff-lp: the tile's abstract differs from 1.1's"; exit 1; }
 
 handoff-set:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dms_tile $(HANDOFF)/dms_top $(HANDOFF)/logs
@@ -384,24 +401,27 @@ handoff-set:
 ci:
 	scripts/run_ci.sh
 
-# Every level from its sources to GDS, releases 1.0 and 1.1 and the 0.9 ns grade, then for
-# each of them the sign-off of the tile and of the top, the project's own checks on its hand-off set and the
-# echo bench, which sign-off cannot run. Each signoff run ends on its verdict line; OPEN
-# passes only while every failure stands in signoff/pending.
+# Every level from its sources to GDS, releases 1.0 and 1.1, the 0.9 ns grade and the power
+# recovery, then for each of them the sign-off of the tile and of the top, the project's own
+# checks on its hand-off set and the echo bench, which sign-off cannot run. Each signoff run
+# ends on its verdict line; OPEN passes only while every failure stands in signoff/pending.
 #
-# The grade's sign-offs run beside 1.0's, on 7 jobs against 1.0's 8, so that no more than 15
-# are busy; 1.0 and 1.1 keep the job count of their own release runs.
+# The grade's sign-offs run beside 1.0's and the recovery's beside 1.1's, on 7 jobs against
+# 8, so that no more than 15 are busy; 1.0 and 1.1 keep the job count of their own release
+# runs. A top's sign-off reads its tile's report, so each pair of tiles ends before the tops.
 signoff: views
 	$(MAKE) -j 2 signoff-tile signoff-tile-fast
 	$(MAKE) -j 2 signoff-top signoff-top-fast
 	$(MAKE) -k own-checks
 	$(MAKE) echo-bench
-	$(MAKE) signoff-tile-eco
-	$(MAKE) signoff-top-eco
+	$(MAKE) -j 2 signoff-tile-eco signoff-tile-lp
+	$(MAKE) -j 2 signoff-top-eco signoff-top-lp
 	$(MAKE) -k own-checks-eco
 	$(MAKE) echo-bench-eco
 	$(MAKE) -k own-checks-fast
 	$(MAKE) echo-bench-fast
+	$(MAKE) -k own-checks-lp
+	$(MAKE) echo-bench-lp
 
 SIGNOFF_FLAGS :=
 SIGNOFF_VERDICTS := PASS|OPEN
@@ -410,6 +430,8 @@ SIGNOFF_VERDICTS := PASS|OPEN
 
 SIGNOFF_JOBS_dms_tile_fast := 7
 SIGNOFF_JOBS_dms_top_fast := 7
+SIGNOFF_JOBS_dms_tile_lp := 7
+SIGNOFF_JOBS_dms_top_lp := 7
 
 # $(call signoff_run,CONFIGURATION)
 define signoff_run
@@ -447,6 +469,25 @@ own-checks-fast:
 echo-bench-fast: eco-sources
 	$(MAKE) echo-bench ECHO_BENCH_DIR=build/echo-fast RTL_FILES="$(addprefix $(ECO_SOURCES)/,$(RTL_FILES))" \
 	  ECHO_BENCH_FILES="$(addprefix $(ECO_SOURCES)/,$(ECHO_BENCH_FILES))"
+
+# The power recovery
+.PHONY: signoff-tile-lp signoff-top-lp own-checks-lp echo-bench-lp
+
+signoff-tile-lp:
+	$(call signoff_run,dms_tile_lp)
+
+signoff-top-lp:
+	$(call signoff_run,dms_top_lp)
+
+# Its own checks read its hand-off set and its sign-off runs, with the released constraints;
+# its echo bench runs the recovered sources.
+own-checks-lp:
+	$(MAKE) -k own-checks CHECKS=build/checks-lp CHECK_HANDOFF=build/handoff-lp \
+	  CHECK_TILE_SIGNOFF=build/signoff/dms_tile_lp CHECK_TOP_SIGNOFF=build/signoff/dms_top_lp
+
+echo-bench-lp: lp-sources
+	$(MAKE) echo-bench ECHO_BENCH_DIR=build/echo-lp RTL_FILES="$(addprefix $(LP_SOURCES)/,$(RTL_FILES))" \
+	  ECHO_BENCH_FILES="$(addprefix $(LP_SOURCES)/,$(ECHO_BENCH_FILES))"
 
 # The own checks and the echo bench of release 1.1 read its hand-off set, its sign-off runs
 # and its patched sources.
