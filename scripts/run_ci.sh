@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks in three lanes of five jobs on the machine's 15 cores; every step runs, and
+# Landing checks in four lanes of five jobs on the machine's 15 cores; every step runs, and
 # any failure fails the whole.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -32,13 +32,21 @@ signoff_partial() {
     grep -qE '^SIGNOFF (PARTIAL|OPEN)' "$verdict"
 }
 
+# Steps of two lanes may remake the same stamp (each build's sources stamp the 1.1 copy), so
+# make runs under one lock once the lanes have started.
+locked_make() {
+    flock build/ci/make.lock make "$@"
+}
+
 rm -rf build/ci
 mkdir -p build/ci
 start=$SECONDS
-steps=(eco-sources top-function top-eco-function grade-top-design grade-tile-design tile-function tile-eco-function echo-bench tile-layout tile-early top-synthesis top-early grade-tile-layout grade-tile-early grade-top-synthesis grade-top-early)
+steps=(eco-sources lp-sources top-function top-eco-function grade-top-design grade-tile-design lp-top-design tile-function tile-eco-function echo-bench tile-layout tile-early top-synthesis top-early grade-tile-layout grade-tile-early grade-top-synthesis grade-top-early lp-tile-layout lp-tile-early lp-top-synthesis lp-top-early lp-tile-function echo-bench-lp)
 
-# The release 1.1 sources, a copy with the patches of eco/ applied, which its checks read
+# The release 1.1 sources, a copy with the patches of eco/ applied, which its checks read, and
+# the power recovery's, a copy of those with lp/rtl.patch applied
 step eco-sources make eco-sources
+step lp-sources make lp-sources
 
 # Lanes 1 and 2, on five jobs each: the top's function checks of releases 1.0 and 1.1, whose
 # mutants take longest
@@ -49,7 +57,21 @@ step eco-sources make eco-sources
   step grade-top-design signoff_partial 5 build/signoff/ci-top-fast-design signoff/dms_top_fast.toml --only lock,design ) &
 lanes=$!
 ( step top-eco-function signoff_partial 5 build/signoff/ci-top-eco-function signoff/dms_top_eco.toml --only lock,design,bench,coverage,mutants
-  step grade-tile-design signoff_partial 5 build/signoff/ci-tile-fast-design signoff/dms_tile_fast.toml --only lock,design ) &
+  step grade-tile-design signoff_partial 5 build/signoff/ci-tile-fast-design signoff/dms_tile_fast.toml --only lock,design
+  step lp-top-design signoff_partial 5 build/signoff/ci-top-lp-design signoff/dms_top_lp.toml --only lock,design ) &
+lanes="$lanes $!"
+
+# Lane 4: the power recovery. Its tile through global placement with the floorplan and scan
+# check and the proof against the recovered RTL, its tile's views for the top's synthesis, the
+# early run of each level, then the function checks of the recovered RTL, which differs from
+# 1.1's in the tile alone, and the echo bench on it. The top's bench, coverage and mutants are
+# those of 1.1 with the recovered tile inside, and run at sign-off.
+( step lp-tile-layout locked_make tile-lp-ci
+  step lp-tile-early signoff_partial 5 build/signoff/ci-tile-lp-early signoff/dms_tile_lp.toml --early build/dms_tile_lp/global.def
+  step lp-top-synthesis locked_make top-lp-synth tile-lp-views
+  step lp-top-early signoff_partial 5 build/signoff/ci-top-lp-early signoff/dms_top_lp.toml --early build/dms_top_lp/synth.v
+  step lp-tile-function signoff_partial 5 build/signoff/ci-tile-lp-function signoff/dms_tile_lp.toml --only lock,design,bench,coverage,mutants
+  step echo-bench-lp locked_make echo-bench-lp ) &
 lanes="$lanes $!"
 
 # Lane 3, also on five jobs: the tile's function checks of both releases and the echo
@@ -58,18 +80,18 @@ lanes="$lanes $!"
 # this lane ran 4 minutes longer than the other two.
 step tile-function signoff_partial 5 build/signoff/ci-tile-function signoff/dms_tile.toml --only lock,design,bench,coverage,mutants
 step tile-eco-function signoff_partial 5 build/signoff/ci-tile-eco-function signoff/dms_tile_eco.toml --only lock,design,bench,coverage,mutants
-step echo-bench make echo-bench
-step tile-layout make tile-ci
+step echo-bench locked_make echo-bench
+step tile-layout locked_make tile-ci
 step tile-early signoff_partial 5 build/signoff/ci-tile-early signoff/dms_tile.toml --early build/dms_tile/global.def
-step top-synthesis make top-synth tile-views
+step top-synthesis locked_make top-synth tile-views
 step top-early signoff_partial 5 build/signoff/ci-top-early signoff/dms_top.toml --early build/dms_top/synth.v
 
 # The 0.9 ns grade on the same lane: its tile through global placement with the floorplan
 # and scan check and the proof against the 1.1 RTL, its tile's views for the top's
 # synthesis, and the early run of each level
-step grade-tile-layout make tile-fast-ci
+step grade-tile-layout locked_make tile-fast-ci
 step grade-tile-early signoff_partial 5 build/signoff/ci-tile-fast-early signoff/dms_tile_fast.toml --early build/dms_tile_fast/global.def
-step grade-top-synthesis make top-fast-synth tile-fast-views
+step grade-top-synthesis locked_make top-fast-synth tile-fast-views
 step grade-top-early signoff_partial 5 build/signoff/ci-top-fast-early signoff/dms_top_fast.toml --early build/dms_top_fast/synth.v
 
 wait $lanes
