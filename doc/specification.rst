@@ -676,3 +676,118 @@ layouts at the signed-off period.
 What the grade keeps. Throughput (25 cycles a crossing), latency in cycles
 (61, against 64), two cycles through each tile, the register map, resets,
 clock gates, scan chains and the tile's LEF are those of release 1.1.
+
+Power recovery
+--------------
+
+The recovered part is the selector of release 1.1 at 1.0 GHz with at least
+10% less power at both levels: at most 7.84 mW a tile and 97.17 mW for the
+block, at TT on the locked bench's workload, as sign-off measures it (1.1:
+8.711 and 107.97 mW). Its function at every port and in every cycle, its
+clocks, port budgets, pins, pin order and outline are those of release 1.1,
+and every limit of the released part applies. The change is a set of clock
+gates in the tile, written as ``lp/rtl.patch`` on the 1.1 sources, and both
+levels are laid out again from those sources. The levels are ``dms_tile_lp``
+and ``dms_top_lp``. The top's own sources are the 1.1 ones.
+
+Where the power goes. Sign-off's power of the 1.1 layouts, split by class
+and unit (run record ``power-breakdown-1``), puts half of the tile's
+8.711 mW in its flops (4.475 mW) and 1.636 mW in the clock network. Most of
+the flops' power is clock pin power of registers that hold. The window lists
+(768 flops, 1.556 mW with their logic) load ``lists_next`` on every edge,
+while a list changes only when a pair hits its window or the lists are
+cleared. The merge bank (648 flops, 0.936 mW) loads in 5 cycles of 25. The
+staging register and the active settings (495 flops, 0.629 mW) change only
+on a push. Together with the apply token these registers are 1,918 of the
+3,224 flops and draw 3.131 mW, and by pin count they hang on about 1.0 mW of
+the free tree's 1.263 mW. In the lanes, a candidate is taken about 79% of
+the time, but a slot reaches stage 2 with a counted pair in only 57% (lane
+0) and 50% (lane 1) of cycles, and stages 3 to 7, after the isolation and
+duplicate cuts, in 34% and 32%. Lane 0's single gate of 1.1 is open in 80%
+of cycles, so stages 1 to 7 take 247 clock edges a cycle without a pair
+(0.306 mW on their clock pins), and the tables and multipliers switch on
+those slots too. The tiles are 96.8% of the block figure, and the top's own
+logic draws 3.441 mW.
+
+Clock gates. Each group of registers that holds gets a gate of its own,
+which opens only in the cycles in which the group can take a new value:
+
+=========================  =====  ==============================================  ==========
+registers                  flops  gate opens                                      expected
+                                                                                  saving
+=========================  =====  ==============================================  ==========
+window list of window w    192    hit in window w, clear, reset                   1.2 mW
+merge bank                 648    lists final, end of each window, reset          0.9 mW
+staging register           264    a configuration byte, reset                     0.45 mW
+active settings            231    the apply token on a loading stage, reset       0.4 mW
+lane stage s, s = 1 to 7   18-69  ``pair_valid[s-1]``, reset                      0.5 mW
+lane anchor                47     capture of a valid candidate, reset             0.07 mW
+window lists, stage 8      56     ``pair_valid[7]`` of either lane, reset         0.08 mW
+=========================  =====  ==============================================  ==========
+
+The expected savings are the breakdown's clock pin power and free-tree
+share of each group, less the edges that remain. For the lane stages they
+add the operands of the tables and multipliers, which hold in idle slots,
+at about half of those units' logic power. In all, about 3.6 mW of the
+tile's 8.711 mW, so the tile was expected near 5 mW before layout. The
+partner stage keeps its 1.1 gate, and the merge's work register, which
+merges in 24 cycles of 25, stays on the free clock. A tile has 25 gates,
+against 3 in 1.1. Every gate is the ``dms_clock_gate`` wrapper around the
+kit's integrated clock gate, open while the core reset is asserted, with its
+test enable on ``scan_en``. Nothing else in the tile changes: no register,
+port or cycle is added or removed.
+
+Equivalence with 1.1. The tile's outputs equal those of the 1.1 tile in
+every cycle after a reset, and so do the block's. The lists, the bank, the
+staging register and the active settings hold exactly the 1.1 values in
+every cycle, because each gate opens in every cycle in which 1.1 loaded a
+new value. The anchor, the lane data registers of stages 1 to 7 and the
+window lists' stage 8 data registers do not: where 1.1 loaded the data of a
+slot without a counted pair, they keep their last pair. Nothing reads them
+then, since ``pair_valid[0]`` needs a valid anchor, the window hits of stage
+8 need ``pair_valid[7]``, and the stage 9 insert reads the stage 8 data only
+for a window whose hit flag is set. The locked bench, the echo bench and the
+four-state reset simulation run on the recovered sources, and the
+equivalence check proves each recovered netlist equal to the recovered RTL.
+A mutant that only changes when a gate opens shows at no port.
+
+Scan. Registers behind a gate shift through it, since ``scan_en`` opens
+every gate. A chain hop from one gate's registers to another's sees the skew
+between two gated subtrees, and with the released stitch by location about
+half of the 3,224 hops crossed branches and each took a hold buffer in
+``shift`` (1,841 hold buffers in all). The recovered tile stitches its four
+chains branch by branch within each band of the released stitch, the
+branches in the order of their registers' mean x, so that 64 hops cross
+branches, and it has 492 hold buffers against 617 in 1.1. The chains keep
+their ports, their count and their length of 806 flops.
+
+Budgets spent:
+
+* Area. The gates add 22 cells and the anchor loses its load mux. The
+  routed tile's cells are 2,824 um² against 2,814 um² in 1.1, 57.5% of the
+  core against the limit of 58%.
+* Insertion and skew. The gates stand in the row under the tile's clock
+  pin, as the released three do, so every gated subtree starts at the root.
+  The tile's registers are clocked about 44 ps later than in 1.1 at SS (185
+  to 207 ps from the tile pin, against 139 to 163 ps), inside the 60 ps
+  that the block's skew allows while the strip stays where it was. The top's
+  flow balances the strip's registers to the tiles' arrival, so the strip
+  moves with them (mean 375.7 ps against 333.9 ps at SS) and block skew
+  stays at 28.9 ps, against 28.4 ps in 1.1. Those strip buffers count
+  against the top's own power. The tile's chain port registers must stay
+  within 25 ps of the mean arrival (sign-off allows 30), and insertion and
+  skew are checked at SS, TT and FF by the own checks.
+* Hold. The gated registers' hold at FF is repaired as in 1.1, with the same
+  5 ps margin.
+
+The top. Its sources, floorplan, trunk and scan are those of 1.1, laid out
+again over the recovered tile's views. Its own logic is not gated further,
+because the tiles carry the block's target: twelve tiles at 7.84 mW would
+leave 3.09 mW for the top's own logic, and at the recovered tile's power
+the block is far inside 97.17 mW.
+
+What the recovered part keeps. Throughput (25 cycles a crossing), latency
+(61 cycles), two cycles through each tile, the register map, resets, scan
+chain ports and count, the tile's abstract outside its obstructions (held
+line for line against 1.1's by ``make handoff-lp``), and every figure of the
+interface. Its Liberty views are new, written from the recovered tile.
