@@ -12,7 +12,9 @@ R16 come from that review, C1 to C3 are the cases behind the later changes
 to the reset and push rules, and F1 to F13 were found in the review of those
 changes. Rows G1 to G8 come from the review of the specification's section
 on the 0.9 ns speed grade, held with one reviewer who had no part in it, with
-the requirements, the specification and the section. In the table t counts cycles of ``clk`` in one tile, with t = 0 the
+the requirements, the specification and the section. Rows P1 to P3 come from the
+review of the power recovery plan against its budgets and the released
+design. In the table t counts cycles of ``clk`` in one tile, with t = 0 the
 cycle in which candidate 0 is in the tile's input register, and K stands for
 ``PAIRS_KEPT``.
 
@@ -621,6 +623,45 @@ of the gates and four lesser points.
        4.1 ps in flat timing), and the grade's sign-off and flat timing
        judge hold after the swap.
      - The grade's sign-off of both levels and its flat timing.
+   * - P1
+     - Gating on idle pairs was dismissed on the rate of invalid candidates
+       alone (1 in 12). With the workload's settings a candidate is taken
+       11/12 × 0.99 × 14/16 = 79% of the time, so a lane slot holds a
+       counted pair in about 63% of cycles while lane 0's gate is open in
+       about 83%, and stages 1 to 7 clock on the rest, some 240 edges a
+       cycle in tile 0.
+     - high
+     - The specification gives the measured rates (a pair reaches stage 2
+       in 57% and 50% of cycles in lanes 0 and 1, stage 3 and later in 34%
+       and 32%, lane 0's gate open in 80%, 247 idle edges a cycle), and the
+       recovered lane has a gate per stage on the valid flag of the pair
+       that enters it, open during reset, with test enable on ``scan_en``.
+     - Run record ``power-breakdown-1``; the power of the recovered tile in
+       its sign-off.
+   * - P2
+     - A sparser tile tree raising tile insertion from 178.7 to 250 ps at
+       SS moves the tiles' registers 71 ps later while the strip's stay at
+       about 329 ps, so block skew goes from 34.3 to about 105 ps. At FF
+       it is already 50.1 ps.
+     - medium
+     - Tile insertion may rise by at most about 60 ps unless the strip's
+       delay moves with it, whose buffers count against the top's own
+       power. The recovered tile keeps the released tree and its gates
+       under the clock pin, and the top's flow balances the strip to the
+       tiles. Block skew is checked at SS, TT and FF, and the tile's chain
+       port registers stay within 25 ps of the mean arrival.
+     - The own insertion and skew checks at every corner on the recovered
+       hand-off set; sign-off's skew at port registers.
+   * - P3
+     - The plan named the anchor registers as a register that only holds,
+       but they already sit on the lane's gated clock with capture as
+       their enable, so a gate of their own saves some 74 edges a cycle,
+       not 94.
+     - low
+     - The specification describes the released gating and counts only the
+       difference (37.6 and 34.6 edges a cycle in lanes 0 and 1 for 1.8
+       captures each).
+     - Run record ``power-breakdown-1``.
 
 The review also checked, and found to hold: that dist ≤ 2 is exactly deta ≤
 1 and fphi ≤ 1, with the phi fold (phi 0 and 575 are one step apart) and
