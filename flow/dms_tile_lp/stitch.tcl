@@ -1,11 +1,14 @@
-# Scan chains by clock branch and location
+# Scan chains by location and clock branch
 # The scan flops are cut into bands of equal count from south to north, one band a chain, as
-# in the released stitch. Within a band the chain takes one clock branch after another, the
-# branches in the order of their registers' mean x, and within a branch it runs up and down
-# columns of 4 um from west to east. A branch is the clock gate whose output clocks the flop,
-# or the free clock. SDFH has only QN, so each hop inverts.
+# in the released stitch, and each band into strips of 12 um from west to east. Within a strip
+# the chain takes one clock branch after another, and within a branch it runs up and down
+# columns of 4 um. The branches go in the order of their registers' mean x, reversed in every
+# other strip, so that a strip often starts on the branch that ended the one before it. A
+# chain then steps back west by less than a strip. A branch is the clock gate whose output
+# clocks the flop, or the free clock. SDFH has only QN, so each hop inverts.
 set block [ord::get_db_block]
 set column_width [ord::microns_to_dbu 4.0]
+set strip_width [ord::microns_to_dbu 12.0]
 
 proc clock_branch {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -45,16 +48,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set ordered {}
     foreach flop $band {
         lassign $flop inst x y branch
+        set strip [expr {$x / $strip_width}]
+        set rank [dict get $branch_rank $branch]
+        if {$strip % 2} { set rank [expr {-$rank}] }
         set column [expr {$x / $column_width}]
         set along [expr {$column % 2 ? -$y : $y}]
-        lappend ordered [list $inst [dict get $branch_rank $branch] $column $along]
+        lappend ordered [list $inst $strip $rank $column $along]
     }
+    set ordered [lsort -integer -index 4 $ordered]
     set ordered [lsort -integer -index 3 $ordered]
     set ordered [lsort -integer -index 2 $ordered]
     set ordered [lsort -integer -index 1 $ordered]
-    set ranks [lmap flop $ordered { lindex $flop 1 }]
+    set previous_rank {}
+    foreach flop $ordered {
+        set rank [expr {abs([lindex $flop 2])}]
+        if {$previous_rank ne "" && $rank != $previous_rank} { incr crossings }
+        set previous_rank $rank
+    }
     set ordered [lmap flop $ordered { lindex $flop 0 }]
-    incr crossings [expr {[llength [lsort -unique $ranks]] - 1}]
 
     # No chain may end on a synchronizer's first stage, which sign-off's crossing check refuses.
     set last [lindex $ordered end]
