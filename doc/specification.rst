@@ -703,33 +703,39 @@ on a push. Together with the apply token these registers are 1,918 of the
 the free tree's 1.263 mW. In the lanes, a candidate is taken about 79% of
 the time, but a slot reaches stage 2 with a counted pair in only 57% (lane
 0) and 50% (lane 1) of cycles, and stages 3 to 7, after the isolation and
-duplicate cuts, in 34% and 32%. Lane 0's single gate of 1.1 is open in 80%
-of cycles, so stages 1 to 7 take 247 clock edges a cycle without a pair
-(0.306 mW on their clock pins), and the tables and multipliers switch on
-those slots too. The tiles are 96.8% of the block figure, and the top's own
+duplicate cuts, in 34% and 32%. The lanes' single gates of 1.1 are open in
+80% and 74% of cycles, so stages 1 to 7 of both lanes take 247 clock edges a
+cycle without a pair (0.306 mW on their clock pins), and the tables and
+multipliers switch on those slots too. The tiles are 96.8% of the block figure, and the top's own
 logic draws 3.441 mW.
 
 Clock gates. Each group of registers that holds gets a gate of its own,
 which opens only in the cycles in which the group can take a new value:
 
 =========================  =====  ==============================================  ==========
-registers                  flops  gate opens                                      expected
+registers, per tile        flops  gate opens                                      expected
                                                                                   saving
 =========================  =====  ==============================================  ==========
-window list of window w    192    hit in window w, clear, reset                   1.2 mW
+four window lists, one     768    hit in window w, clear, reset                   1.2 mW
+gate a window
 merge bank                 648    lists final, end of each window, reset          0.9 mW
 staging register           264    a configuration byte, reset                     0.45 mW
 active settings            231    the apply token on a loading stage, reset       0.4 mW
-lane stage s, s = 1 to 7   18-69  ``pair_valid[s-1]``, reset                      0.5 mW
-lane anchor                47     capture of a valid candidate, reset             0.07 mW
-window lists, stage 8      56     ``pair_valid[7]`` of either lane, reset         0.08 mW
+lane stages 1 to 7, one    644    ``pair_valid[s-1]`` for stage s, reset          0.77 mW
+gate a stage and lane
+two lane anchors           94     capture of a valid candidate, reset             0.085 mW
+window lists, stage 8      56     ``pair_valid[7]`` of either lane, reset         0.065 mW
 =========================  =====  ==============================================  ==========
 
 The expected savings are the breakdown's clock pin power and free-tree
-share of each group, less the edges that remain. For the lane stages they
-add the operands of the tables and multipliers, which hold in idle slots,
-at about half of those units' logic power. In all, about 3.6 mW of the
-tile's 8.711 mW, so the tile was expected near 5 mW before layout. The
+share of each group, less the edges that remain. Stage 3 takes its slots on
+``pair_valid[2]``, before the isolation cut, so its edges fall only to 57%
+and 50% of cycles, and the stages' clock pins save 0.276 mW. The lane
+stages also hold the operands of the tables and multipliers in idle slots,
+counted at half of those units' 0.990 mW of logic power. The 22 new gates
+and the buffers of their branches draw a few tens of microwatts. In all,
+about 3.8 mW of the tile's 8.711 mW, so the tile was expected near 5 mW
+before layout. The
 partner stage keeps its 1.1 gate, and the merge's work register, which
 merges in 24 cycles of 25, stays on the free clock. A tile has 25 gates,
 against 3 in 1.1. Every gate is the ``dms_clock_gate`` wrapper around the
@@ -749,17 +755,35 @@ then, since ``pair_valid[0]`` needs a valid anchor, the window hits of stage
 for a window whose hit flag is set. The locked bench, the echo bench and the
 four-state reset simulation run on the recovered sources, and the
 equivalence check proves each recovered netlist equal to the recovered RTL.
-A mutant that only changes when a gate opens shows at no port.
+No check compares the recovered tile with the 1.1 tile directly: the benches
+compare both with the reference model at the pins. The claim holds in
+``func``. In ``shift`` the chains take a new order (see Scan), and the held
+registers unload other values than 1.1's, so scan patterns and unload maps
+of 1.1 do not apply to the recovered part.
+
+Mutants. A mutant that holds a gate open changes power alone and shows at no
+port. So does ``~reset_n`` stuck at 0 in the enable of the 17 lane and stage
+8 gates, whose registers have no reset, of the bank's gate, since the bank is
+loaded at ``lists_final`` before it is read, and of the staging gate, since a
+whole image passes before any apply. A mutant that narrows an enable does
+show: without its ``lists_final`` term a list is not cleared, and the next
+crossing sends the last crossing's entries again.
 
 Scan. Registers behind a gate shift through it, since ``scan_en`` opens
 every gate. A chain hop from one gate's registers to another's sees the skew
 between two gated subtrees, and with the released stitch by location about
 half of the 3,224 hops crossed branches and each took a hold buffer in
-``shift`` (1,841 hold buffers in all). The recovered tile stitches its four
-chains branch by branch within each band of the released stitch, the
-branches in the order of their registers' mean x, so that 64 hops cross
-branches, and it has 492 hold buffers against 617 in 1.1. The chains keep
-their ports, their count and their length of 806 flops.
+``shift`` (1,841 hold buffers in all). The recovered tile cuts each band of
+the released stitch into strips of 12 um and stitches each strip branch by
+branch, the branches in the order of their registers' mean x and reversed
+in every other strip. A chain then steps back west by at most 10.5 um,
+inside the floorplan check's fifth of the core (15.7 um), 146 hops cross
+branches, and the tile has 575 hold buffers against 617 in 1.1. Stitching
+whole branches in turn took the crossings down to 64, but stepped back west
+by up to 34 um. The chains keep
+their ports, their count and their length of 806 flops, and their order is
+new. The own scan shift simulation runs every chain of the recovered
+hand-off netlists, through every gate, with ``scan_en`` high.
 
 Budgets spent:
 

@@ -41,6 +41,20 @@ dms_tile_fast,setup_slack_ns,0.03337
 dms_tile_fast,synth_cells,17016
 dms_tile_fast,timed_endpoints,13100
 dms_tile_fast,wire_length_um,89793.2
+dms_tile_lp,bench_cycles_per_event,25
+dms_tile_lp,bench_first_word_latency_cycles,61
+dms_tile_lp,cell_area_um2,2804.87
+dms_tile_lp,core_area_um2,4911.48
+dms_tile_lp,die_area_um2,5220.81
+dms_tile_lp,excepted_endpoints,0
+dms_tile_lp,exceptions,2
+dms_tile_lp,hold_slack_ns,0.006239
+dms_tile_lp,period_ns,1
+dms_tile_lp,power_mw,4.80425
+dms_tile_lp,setup_slack_ns,0.032177
+dms_tile_lp,synth_cells,16505
+dms_tile_lp,timed_endpoints,13144
+dms_tile_lp,wire_length_um,95000.6
 dms_top,bench_cycles_per_event,25
 dms_top,bench_first_word_latency_cycles,61
 dms_top,cell_area_um2,1558.21
