@@ -319,7 +319,7 @@ TILE_REGISTERS = [
     (LANE + r"stage6_mass_wide", "lane {0} stage 6", "lane {0} multiplier"),
     (LANE + r"stage(\d)_", "lane {0} stage {1}", None),
     (r"u_partner_stage\.", "partner stage", None),
-    (r"u_window_lists\.lists\[", "window lists", None),
+    (r"u_window_lists\.(lists\[|g_list\[\d+\]\.held\[)", "window lists", None),
     (r"u_window_lists\.", "window lists stage 8", None),
     (r"u_merge\.bank\[", "merge bank", None),
     (r"u_merge\.", "merge work", None),
