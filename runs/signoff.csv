@@ -100,3 +100,18 @@ dms_top_fast,setup_slack_ns,0.106026
 dms_top_fast,synth_cells,6087
 dms_top_fast,timed_endpoints,11754
 dms_top_fast,wire_length_um,60419.7
+dms_top_lp,bench_cycles_per_event,25
+dms_top_lp,bench_first_word_latency_cycles,61
+dms_top_lp,cell_area_um2,1541.11
+dms_top_lp,core_area_um2,81980.2
+dms_top_lp,die_area_um2,85044.6
+dms_top_lp,excepted_endpoints,4
+dms_top_lp,exceptions,4
+dms_top_lp,hold_slack_ns,0.005886
+dms_top_lp,max_delays_ns,11
+dms_top_lp,period_ns,1
+dms_top_lp,power_mw,61.0545
+dms_top_lp,setup_slack_ns,0.055129
+dms_top_lp,synth_cells,6061
+dms_top_lp,timed_endpoints,11754
+dms_top_lp,wire_length_um,61093.7
