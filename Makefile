@@ -328,7 +328,19 @@ endef
 define handoff_timing
 HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_TABLE=$(HANDOFF)/logs/timing.$(1).$(2).$(3).txt \
 HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
-$(call check_session,scripts/handoff_timing.tcl,$(HANDOFF)/logs/$(1).$(2).$(3).timing.log)
+$(call $(HANDOFF_TIMER),$(HANDOFF_TIMING_SCRIPT),$(HANDOFF)/logs/$(1).$(2).$(3).timing.log)
+endef
+
+# The timer of the hand-off timing. The released sets keep the check session's. The
+# recovered set is timed by OpenSTA, the timer of sign-off, since the session's timer read
+# the recovered tile's worst setup path 3.9 ps short of sign-off's on the same files.
+HANDOFF_TIMER := check_session
+HANDOFF_TIMING_SCRIPT := scripts/handoff_timing.tcl
+
+define sta_session
+timeout $(CHECK_TIMEOUT) sta -no_splash -exit $(1) > $(2) 2>&1 \
+  && grep -E '$(CHECK_SESSION_LINES)' $(2) \
+  || { grep -E '$(CHECK_SESSION_LINES)|Error' $(2) | tail -40 || true; echo "timing session failed or timed out, see $(2)"; exit 1; }
 endef
 
 # Release 1.0 goes to build/handoff, release 1.1 to build/handoff-1.1, the 0.9 ns grade, whose
@@ -360,7 +372,8 @@ handoff-fast: fast tile-eco-views
 # obstructions must equal the 1.1 abstract line for line.
 .PHONY: handoff-lp
 handoff-lp: lp tile-eco-views
-	$(MAKE) handoff-set HANDOFF=build/handoff-lp HANDOFF_TILE=$(LP_TILE) HANDOFF_TOP=$(LP_TOP) HANDOFF_VIEWS=$(LP_VIEWS)
+	$(MAKE) handoff-set HANDOFF=build/handoff-lp HANDOFF_TILE=$(LP_TILE) HANDOFF_TOP=$(LP_TOP) HANDOFF_VIEWS=$(LP_VIEWS) HANDOFF_TIMER=sta_session \
+	  HANDOFF_TIMING_SCRIPT=scripts/handoff_timing_sta.tcl
 	diff <(sed '/^  OBS/,/^  END/d' $(ECO_VIEWS)/dms_tile.lef) <(sed '/^  OBS/,/^  END/d' build/handoff-lp/dms_tile/dms_tile.lef) \
 	  > build/handoff-lp/lef_changes.txt && echo "handoff-lp: the tile's abstract equals 1.1's but for its obstructions" \
 	  || { head -20 build/handoff-lp/lef_changes.txt; echo "handoff-lp: the tile's abstract differs from 1.1's"; exit 1; }
