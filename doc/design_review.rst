@@ -14,7 +14,10 @@ changes. Rows G1 to G8 come from the review of the specification's section
 on the 0.9 ns speed grade, held with one reviewer who had no part in it, with
 the requirements, the specification and the section. Rows P1 to P3 come from the
 review of the power recovery plan against its budgets and the released
-design. In the table t counts cycles of ``clk`` in one tile, with t = 0 the
+design. Rows Q1 to Q7 come from the review of the
+specification's section on the power recovery, held with one reviewer who
+had no part in it, with the requirements, the specification and the
+section. In the table t counts cycles of ``clk`` in one tile, with t = 0 the
 cycle in which candidate 0 is in the tile's input register, and K stands for
 ``PAIRS_KEPT``.
 
@@ -662,6 +665,74 @@ of the gates and four lesser points.
        difference (37.6 and 34.6 edges a cycle in lanes 0 and 1 for 1.8
        captures each).
      - Run record ``power-breakdown-1``.
+   * - Q1
+     - The section let twelve tiles at 7.84 mW leave 3.09 mW for the top's
+       own logic, but the top is not gated further and drew 3.441 mW in
+       1.1, so tiles exactly at their goal give 97.52 mW, over 97.17 mW,
+       before the longer strip tree. "Far inside" cited no figure.
+     - medium
+     - The block's goal stands on its own in the top's sign-off, with its
+       own figure. The specification quotes the recovered tile's and the
+       block's sign-off figures and the top's own power.
+     - The sign-off of ``dms_top_lp`` (goal on ``power_mw``).
+   * - Q2
+     - No named check shifted through the 22 new gates or the new chain
+       order: the benches hold ``scan_en`` at 0 and the equivalence check
+       compares only with ``scan_en`` = 0. A gate whose test enable were
+       tied low would pass them all.
+     - medium
+     - The specification names the own scan shift simulation of every
+       chain on the recovered hand-off netlists, and hold in ``shift`` at
+       FF is judged by sign-off on the recovered layouts.
+     - The own checks on the recovered hand-off set (scan); sign-off's
+       slack check in ``shift``.
+   * - Q3
+     - Insertion, skew, hold, IR drop, the SLVT share and the views were
+       claimed at every corner but quoted at SS or not at all, and the
+       60 ps allowed for the tile's insertion could not be derived from
+       the quoted block skew.
+     - medium
+     - The specification gives each figure at SS, TT and FF from the own
+       checks and sign-off of the recovered set, and drops the 60 ps,
+       since the strip moves with the tiles.
+     - The own checks on the recovered hand-off set; sign-off of both
+       recovered levels.
+   * - Q4
+     - "A mutant that only changes when a gate opens shows at no port" is
+       false: a list gate without its ``lists_final`` term leaves the list
+       uncleared, and the next crossing sends the last crossing's entries
+       again. Several ``~reset_n`` terms can never be caught.
+     - low
+     - The specification says that only a gate held open is invisible,
+       names the enable terms that no port can show, and the run record
+       lists the survivors of the recovered tile's mutants.
+     - Sign-off's mutants check of ``dms_tile_lp``; run record
+       ``lp-build-1``.
+   * - Q5
+     - The savings table did not reproduce: stage 3 opens on
+       ``pair_valid[2]``, not ``pair_valid[3]``, the 247 idle edges are
+       both lanes', the lane stages' own rule gives 0.77 mW, not 0.5, and
+       the new gates were not priced.
+     - low
+     - The table is recomputed with the enables as built, as totals of
+       each group, with the gates' own cost.
+     - The specification, Power recovery; run record ``lp-build-1``.
+   * - Q6
+     - Function in every cycle does not hold in ``shift``: the chain order
+       is new and the held registers unload other values, so scan patterns
+       of 1.1 do not apply.
+     - low
+     - The specification limits the claim to ``func`` and says that the
+       chain order is new.
+     - The specification, Power recovery.
+   * - Q7
+     - Nothing compares the recovered tile with the 1.1 tile: every check
+       compares it with its own RTL or with the reference model.
+     - low
+     - A proof of the recovered tile against the 1.1 tile, registers free,
+       ended undecided and proves nothing. It stays open, and the benches'
+       comparison of both with the model at the pins stands in.
+     - Run record ``lp-build-1``.
 
 The review also checked, and found to hold: that dist ≤ 2 is exactly deta ≤
 1 and fphi ≤ 1, with the phi fold (phi 0 and 575 are one step apart) and
