@@ -767,7 +767,12 @@ port. So does ``~reset_n`` stuck at 0 in the enable of the 17 lane and stage
 loaded at ``lists_final`` before it is read, and of the staging gate, since a
 whole image passes before any apply. A mutant that narrows an enable does
 show: without its ``lists_final`` term a list is not cleared, and the next
-crossing sends the last crossing's entries again.
+crossing sends the last crossing's entries again. The recovered tile's sign-off
+drew five survivors, within the bars: two such reset terms, the partner
+stage's gate during reset and the reset value of ``cone_r2`` as in 1.1, and
+``cand_active`` stuck on in lane 0's ``pair_slot``, which only makes a slot
+in the idle cycle of a crossing, where the partner is never valid on the
+locked bench (run record ``lp-build-1``).
 
 Scan. Registers behind a gate shift through it, since ``scan_en`` opens
 every gate. A chain hop from one gate's registers to another's sees the skew
@@ -785,30 +790,60 @@ their ports, their count and their length of 806 flops, and their order is
 new. The own scan shift simulation runs every chain of the recovered
 hand-off netlists, through every gate, with ``scan_en`` high.
 
-Budgets spent:
+Budgets spent. The figures are those of the recovered part's sign-off and
+own checks (run record ``lp-build-1``), beside release 1.1's:
 
-* Area. The gates add 22 cells and the anchor loses its load mux. The
-  routed tile's cells are 2,824 um² against 2,814 um² in 1.1, 57.5% of the
-  core against the limit of 58%.
-* Insertion and skew. The gates stand in the row under the tile's clock
-  pin, as the released three do, so every gated subtree starts at the root.
-  The tile's registers are clocked about 44 ps later than in 1.1 at SS (185
-  to 207 ps from the tile pin, against 139 to 163 ps), inside the 60 ps
-  that the block's skew allows while the strip stays where it was. The top's
-  flow balances the strip's registers to the tiles' arrival, so the strip
-  moves with them (mean 375.7 ps against 333.9 ps at SS) and block skew
-  stays at 28.9 ps, against 28.4 ps in 1.1. Those strip buffers count
-  against the top's own power. The tile's chain port registers must stay
-  within 25 ps of the mean arrival (sign-off allows 30), and insertion and
-  skew are checked at SS, TT and FF by the own checks.
-* Hold. The gated registers' hold at FF is repaired as in 1.1, with the same
-  5 ps margin.
+==============================  =============  ==================  ===========
+item                            limit          1.1                 recovered
+==============================  =============  ==================  ===========
+tile cells, utilization         58%            2,792.0 um², 57.3%  2,804.9 um²,
+                                                                   57.6%
+tile insertion, SS / TT / FF    350 ps         178.7 / 131.5 /     220.8 /
+                                               106.0 ps            163.0 /
+                                                                   132.4 ps
+tile skew, SS / TT / FF         80 ps          10.5 / 8.7 /        13.5 / 11.4
+                                               8.0 ps              / 11.0 ps
+tile port registers to mean     50 ps (25 ps   4.1 / 2.9 /         6.6 / 6.4 /
+arrival, SS / TT / FF           planned)       2.2 ps              6.4 ps
+block insertion, SS / TT / FF   595 ps         388.8 / 306.3 /     434.7 /
+                                               262.7 ps            341.1 /
+                                                                   292.0 ps
+block skew, SS / TT / FF        100 ps         34.4 / 43.2 /       44.6 / 51.8
+                                               50.1 ps             / 57.9 ps
+``aclk`` insertion, SS          714 ps         361.9 ps            401.5 ps
+hold at FF, tile / top / flat   0              +7.1 / +4.2 /       +6.2 / +5.9
+                                               +4.1 ps             / +5.9 ps
+hold in ``shift`` at FF, tile   0              n/a                 +6.2 / +5.9
+/ top                                                              ps
+IR drop, tile / top             1.2% / 1.8%    0.26% / 1.0%        0.21% /
+                                                                   0.55%
+SLVT share, tile / top          25%            0% / 0.7%           0% / 0.7%
+views against the routed tile   10 ps          7.8 ps              7.0 ps
+==============================  =============  ==================  ===========
+
+The gates add 22 cells and the anchor loses its load mux. They stand in the
+row under the tile's clock pin, as the released three do, so every gated
+subtree starts at the root, and the tile's registers are clocked about 42
+ps later than in 1.1 at SS. The top's flow balances the strip's registers
+to the tiles' arrival, so the strip moves with them, and the block's skew
+stays well inside 100 ps at every corner. Those strip buffers count against
+the top's own power. Hold is repaired in the tile as in 1.1, with the same
+5 ps margin, and flat timing of the block reads +5.9 ps at FF, the top's own
+figure.
+
+Power. The recovered tile draws 4.804 mW at TT on the workload, 44.8% below
+1.1's 8.711 mW, and the block 61.055 mW, 43.5% below 107.97 mW: twelve tiles
+at 4.804 mW and 3.403 mW of the top's own logic (3.441 mW in 1.1). The
+block's goal is judged on its own figure in the top's sign-off. Twelve tiles
+at the tile's goal of 7.84 mW would not carry it with the top's own logic
+ungated (12 × 7.84 + 3.403 = 97.48 mW), so the block's goal is the one that
+binds, and it holds with 36 mW to spare. By class, the tile's clock network
+fell from 1.636 to 1.103 mW, its registers from 4.475 to 1.877 mW and its
+logic from 2.601 to 1.824 mW.
 
 The top. Its sources, floorplan, trunk and scan are those of 1.1, laid out
 again over the recovered tile's views. Its own logic is not gated further,
-because the tiles carry the block's target: twelve tiles at 7.84 mW would
-leave 3.09 mW for the top's own logic, and at the recovered tile's power
-the block is far inside 97.17 mW.
+because the tiles carry the block's target.
 
 What the recovered part keeps. Throughput (25 cycles a crossing), latency
 (61 cycles), two cycles through each tile, the register map, resets, scan
