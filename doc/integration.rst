@@ -284,3 +284,55 @@ Timing. Sign-off gives +33.4 ps of setup at SS and +6.4 ps of hold at FF in
 the tile, +106.0 ps and +6.9 ps at the top, and flat timing of the block
 +33.2 ps and +6.4 ps. A chip that integrates the grade must take the whole
 ``build/handoff-fast/`` set, since no view of 1.0 or 1.1 holds for it.
+
+Power recovery
+--------------
+
+The recovered part is the 1.1 selector at 1.0 GHz with clock gates on the
+tile's registers that hold, laid out again at both levels (see the
+specification, Power recovery). ``make views`` writes its hand-off set into
+``build/handoff-lp/``, with the same files as the other sets. Every figure
+below is from the recovered part's sign-off and own checks (run record
+``lp-build-1``).
+
+What the integrator keeps. The function at the pins in ``func``, the
+clocks (``clk`` at 1.0 GHz, ``aclk`` at 500 MHz), the block's outline, pins,
+pin layers and order, supply pins and straps, resets, port budgets, register
+map, cycle counts, scan ports and chain count, and the tile's abstract
+outside its obstructions are those of 1.1. A floorplan made for 1.1 takes
+the recovered part unchanged, and no mode or setting is added.
+
+What changes. The block draws 61.055 mW at TT on the workload, against
+107.97 mW for 1.1, and each tile 4.804 mW against 8.711 mW. The current that
+the chip's grid must carry falls with it: the static drop at the block's M7
+pins is 0.55% (VDD) and 0.52% (VSS), worst at T4, and 0.21% and 0.16% inside
+the tile. The tile's Liberty views at SS, TT and FF, the netlists,
+parasitics, DEF and GDS of both levels are new, and the tile's clock
+insertion is about 42 ps longer at SS, which the top's strip follows. The
+scan chains keep their ports and length but take a new order, so test
+patterns must be generated for the recovered netlists. Every cell is LVT or
+RVT as in 1.1, with SLVT only in the top's clock trunk.
+
+Clock insertion from the ``clk`` pin, with 5% OCV:
+
+==========================  ==========  ========  ========  ========
+path                        budget      SS        TT        FF
+==========================  ==========  ========  ========  ========
+``clk`` to every register   595 ps      434.7 ps  341.1 ps  292.0 ps
+``clk`` to the tiles' pins  245 ps      201.3 to  152.6 to  126.0 to
+                                        221.5 ps  182.5 ps  162.5 ps
+``aclk`` registers          714 ps      401.5 ps  298.9 ps  242.2 ps
+skew, ``clk`` / ``aclk``    100 ps      44.6 /    51.8 /    57.9 /
+                                        3.8 ps    4.5 ps    5.1 ps
+==========================  ==========  ========  ========  ========
+
+Timing. Sign-off gives +32.2 ps of setup at SS and +6.2 ps of hold at FF in
+the tile, +55.1 ps and +5.9 ps at the top, and flat timing of the block
++28.3 ps and +5.9 ps. The hand-off set reproduces sign-off's worst slacks
+within 2 ps in both modes at every corner when it is timed in OpenSTA, and
+the top's worst setup in ``shift`` at SS sits at that limit (2.0 ps). In
+``shift``, OpenSTA passes no rising edge through a clock gate whose test
+enable is held at 1, so the gated registers go untimed. Our hand-off timing
+sets the gates' test enable pins to 0 in ``shift`` (the clock's arc through
+each gate then times the registers, as the open gate does), and an
+integrator's own run needs the same step.
