@@ -227,6 +227,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,351 tile / 9,963 top own (1.1)
      - n/a
 
+   * - `lp-build-1`_
+     - both, power recovery
+     - three stitches of the recovered tile to its routed layout; the last signed off at both levels, 4.804 mW a tile and 61.055 mW for the block
+     - +32.2 / +55.1
+     - 0
+     - +6.2 / +5.9 (FF)
+     - 0
+     - 0 (stock-only markers aside)
+     - 18,094 tile / 9,631 top own placed
+     - 2,804.9 / 1,541.1
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -246,3 +257,4 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _grade-build-1: grade-build-1.rst
 .. _release-1.2: release-1.2.rst
 .. _power-breakdown-1: power-breakdown-1.rst
+.. _lp-build-1: lp-build-1.rst
