@@ -812,7 +812,7 @@ block skew, SS / TT / FF        100 ps         34.4 / 43.2 /       44.6 / 51.8
                                                50.1 ps             / 57.9 ps
 ``aclk`` insertion, SS          714 ps         361.9 ps            401.5 ps
 hold at FF, tile / top / flat   0              +7.1 / +4.2 /       +6.2 / +5.9
-                                               +4.1 ps             / +5.9 ps
+                                               +5.9 ps             / +5.9 ps
 hold in ``shift`` at FF, tile   0              n/a                 +6.2 / +5.9
 / top                                                              ps
 IR drop, tile / top             1.2% / 1.8%    0.26% / 1.0%        0.21% /
