@@ -238,6 +238,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,094 tile / 9,631 top own placed
      - 2,804.9 / 1,541.1
 
+   * - `release-1.3`_
+     - both, releases 1.0, 1.1, the 0.9 ns grade and the power recovery
+     - ``make release`` from an empty build folder, SIGNOFF PASS in all eight configurations with the release bars
+     - +32.2 / +55.1 (recovered)
+     - 0
+     - +6.2 / +5.9 (FF, recovered)
+     - 0
+     - 0 (stock-only markers aside)
+     - 18,094 tile / 9,631 top own placed (recovered)
+     - 2,804.9 / 1,541.1 (recovered)
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -258,3 +269,4 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _release-1.2: release-1.2.rst
 .. _power-breakdown-1: power-breakdown-1.rst
 .. _lp-build-1: lp-build-1.rst
+.. _release-1.3: release-1.3.rst
