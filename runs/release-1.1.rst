@@ -144,7 +144,7 @@ alike. They are not failures, and they were not recorded for 1.0:
 - ``rtl`` on the tile rests 123 of its 9,767 compare points on 20,000 random
   cycles instead of a proof, among them bits 10 to 12 of ``stage2_dist``,
   the cone distance. ``equiv``, which compares the final netlist with the
-  synthesized one, carries no such note. In the same build, eqcheck proved
+  synthesized one, carries no such note. In the same build, the equivalence check proved
   the 1.1 tile's final netlist equal to the patched RTL (``make
   tile-eco-equivalence``: ``Verdict: EQUIVALENT (exit 0)``).
 - The mutants checks keep the survivors listed in the README: three in the
