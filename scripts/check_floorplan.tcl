@@ -308,7 +308,23 @@ foreach net [$block getNets] {
 if {$high_wires} { fail "routing: $high_wires wire shapes above $top_layer" } else { pass "routing: no wire above $top_layer" }
 
 # Scan chains
-set flops [lmap inst [$block getInsts] { if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { set inst } else continue }]
+# Unused spare flops, told by their connections (inputs tied, output open), belong on no
+# chain. A spare flop that a later change uses is held to the chains like any other.
+source [file join [file dirname [info script]] spare_lib.tcl]
+proc chain_flops {block} {
+    global unused_spare_flops
+    set unused_spare_flops 0
+    lmap inst [$block getInsts] {
+        if {![scan_flop $inst]} continue
+        if {[unused_cell $inst]} { incr unused_spare_flops; continue }
+        set inst
+    }
+}
+proc unused_note {} {
+    if {!$::unused_spare_flops} { return "" }
+    return ", $::unused_spare_flops unused spare flops left out"
+}
+set flops [chain_flops $block]
 set plain [lmap flop $flops { if {[$flop findITerm SI] eq "NULL"} { $flop getName } else continue }]
 if {[llength $plain]} { fail "scan: [llength $plain] flops without scan input, first [lindex $plain 0]" }
 # The scan inputs, ports and block pins that a net reaches, through the buffers and
@@ -381,7 +397,7 @@ if {[dict exists $target tile]} {
             fail "scan: chain $chain leaves the strip after $length flops into {[pin_names $pins $ports]} and [llength $flops] flops, not into scan_out\[$chain\]"
         }
     }
-    set flops [lmap inst [$block getInsts] { if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { set inst } else continue }]
+    set flops [chain_flops $block]
     set on_chains [dict size $seen]
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
@@ -390,7 +406,7 @@ if {[dict exists $target tile]} {
     } elseif {$longest - $shortest > max(1, [dict get $target chain_balance] * $longest)} {
         fail "scan: chains of $lengths strip flops are out of balance"
     } else {
-        pass "scan: chains of $lengths strip flops after all [llength $order] tiles, from scan_in to scan_out"
+        pass "scan: chains of $lengths strip flops after all [llength $order] tiles, from scan_in to scan_out[unused_note]"
     }
 } else {
     set seen {}
@@ -432,7 +448,7 @@ if {[dict exists $target tile]} {
     if {$longest - $shortest > max(1, [dict get $target chain_balance] * $longest)} {
         fail "scan: chains of $lengths flops are out of balance"
     } elseif {$on_chains == [llength $flops]} {
-        pass "scan: chains of $lengths flops, every flop on one, steps back west at most $backsteps um"
+        pass "scan: chains of $lengths flops, every flop on one[unused_note], steps back west at most $backsteps um"
     }
 }
 

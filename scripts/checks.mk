@@ -12,13 +12,17 @@ CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 # make check-scan-top CHECK_TOP_STAGE=placed.
 CHECK_TILE_STAGE ?= final
 CHECK_TOP_STAGE ?= final
+# A stage is read from the level's build folder, which another release names, as in
+# make check-spares-tile CHECK_TILE_BUILD=build/dms_tile_spare CHECK_TILE_STAGE=global.
+CHECK_TILE_BUILD ?= build/dms_tile
+CHECK_TOP_BUILD ?= build/dms_top
 # The final layouts are judged by the files of the hand-off set.
 CHECK_HANDOFF := build/handoff
-check_input = $(if $(filter final,$(2)),$(CHECK_HANDOFF)/$(1)/$(1).$(3),build/$(1)/$(2).$(3))
-CHECK_TILE_NETLIST ?= $(call check_input,dms_tile,$(CHECK_TILE_STAGE),v)
-CHECK_TOP_NETLIST ?= $(call check_input,dms_top,$(CHECK_TOP_STAGE),v)
-CHECK_TILE_DEF ?= $(call check_input,dms_tile,$(CHECK_TILE_STAGE),def)
-CHECK_TOP_DEF ?= $(call check_input,dms_top,$(CHECK_TOP_STAGE),def)
+check_input = $(if $(filter final,$(2)),$(CHECK_HANDOFF)/$(1)/$(1).$(3),$(4)/$(2).$(3))
+CHECK_TILE_NETLIST ?= $(call check_input,dms_tile,$(CHECK_TILE_STAGE),v,$(CHECK_TILE_BUILD))
+CHECK_TOP_NETLIST ?= $(call check_input,dms_top,$(CHECK_TOP_STAGE),v,$(CHECK_TOP_BUILD))
+CHECK_TILE_DEF ?= $(call check_input,dms_tile,$(CHECK_TILE_STAGE),def,$(CHECK_TILE_BUILD))
+CHECK_TOP_DEF ?= $(call check_input,dms_top,$(CHECK_TOP_STAGE),def,$(CHECK_TOP_BUILD))
 CHECK_VIEWS ?= $(CHECK_HANDOFF)/dms_tile
 
 # Parasitics of each level's final layout, one file a corner, as sign-off extracts them
@@ -41,8 +45,12 @@ CHECK_ALL_CORNERS := ss tt ff
 
 .PHONY: own-checks own-checks-bad check-always
 
-own-checks: check-scan check-reset-x check-flat-timing check-targets check-handoff
-own-checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-targets-bad check-handoff-bad
+# A layout with spare cells sets CHECK_SPARES, which adds the spare check and its bad inputs.
+CHECK_SPARES ?=
+
+own-checks: check-scan check-reset-x check-flat-timing check-targets check-handoff $(if $(CHECK_SPARES),check-spares)
+own-checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-targets-bad check-handoff-bad \
+	$(if $(CHECK_SPARES),check-spares-bad)
 
 check-always:
 
@@ -54,13 +62,23 @@ PHYSICAL_CELLS := ^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^(]*\(
 CHECK_TILE_COPY := $(CHECKS)/netlists/dms_tile.v
 CHECK_TOP_COPY := $(CHECKS)/netlists/dms_top.v
 
+# Flops for the chains
+# Each copy comes with the number of its flops that belong on a chain, in a file beside it.
+# An unused spare flop (every input tied, the output open) belongs on none. It is told by
+# its connections, because a later change that uses a spare keeps the spare's name.
+SCAN_FLOPS := ^(DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$$
+count_flops = python3 scripts/netlist_flops.py --cells '$(SCAN_FLOPS)' $(1) > $(basename $(1)).flops
+flops_of = $$(cat $(basename $(1)).flops)
+
 $(CHECK_TILE_COPY): $(CHECK_TILE_NETLIST) check-always
 	@mkdir -p $(@D)
 	grep -v -E '$(PHYSICAL_CELLS)' $< > $@
+	$(call count_flops,$@)
 
 $(CHECK_TOP_COPY): $(CHECK_TOP_NETLIST) check-always
 	@mkdir -p $(@D)
 	grep -v -E '$(PHYSICAL_CELLS)' $< > $@
+	$(call count_flops,$@)
 
 # Cell models
 # The kit has models of its RVT cells only. Its LVT and SLVT cells have the same functions,
@@ -100,7 +118,6 @@ endef
 
 .PHONY: check-scan check-scan-tile check-scan-top check-scan-bad
 
-SCAN_FLOPS := ^ *(DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+[[:space:]]
 count_cells = $$(grep -c -E '$(1)' $(2) || true)
 
 check-scan: check-scan-tile check-scan-top
@@ -108,14 +125,14 @@ check-scan: check-scan-tile check-scan-top
 check-scan-tile: $(CHECK_TILE_COPY) $(CHECKS)/cells/models.f
 	$(call simulation_files,$(CHECKS)/scan/dms_tile.f,$< scripts/scan_shift_tb.sv)
 	@$(call check_simulation,$(CHECKS)/scan/dms_tile.f,scan_shift_tb,$(CHECKS)/scan/dms_tile.log,\
-	  +tile_flops=$(call count_cells,$(SCAN_FLOPS),$<))
+	  +tile_flops=$(call flops_of,$<))
 
 check-scan-top: $(CHECK_TOP_COPY) $(CHECK_TILE_COPY) $(CHECKS)/cells/models.f
 	$(call simulation_files,$(CHECKS)/scan/dms_top.f,$(CHECK_TILE_COPY) $< scripts/scan_shift_tb.sv)
 	@$(call check_simulation,$(CHECKS)/scan/dms_top.f,scan_shift_tb,$(CHECKS)/scan/dms_top.log,-D TOP_LEVEL \
-	  +tile_flops=$(call count_cells,$(SCAN_FLOPS),$(CHECK_TILE_COPY)) \
+	  +tile_flops=$(call flops_of,$(CHECK_TILE_COPY)) \
 	  +tiles=$(call count_cells,^ *dms_tile[[:space:]],$<) \
-	  +strip_flops=$(call count_cells,$(SCAN_FLOPS),$<))
+	  +strip_flops=$(call flops_of,$<))
 
 # Bad input: one flop of the tile with its scan enable held low, so that it takes D while
 # the chain shifts
@@ -124,7 +141,7 @@ check-scan-bad: $(CHECK_TILE_COPY) $(CHECKS)/cells/models.f
 	sed -f tests/cases/scan_enable_stuck.sed $< > $(CHECKS)/bad/scan_enable_stuck.v
 	$(call simulation_files,$(CHECKS)/bad/scan.f,$(CHECKS)/bad/scan_enable_stuck.v scripts/scan_shift_tb.sv)
 	$(call expect_failure,$(call check_simulation,$(CHECKS)/bad/scan.f,scan_shift_tb,$(CHECKS)/bad/scan.log,\
-	  +tile_flops=$(call count_cells,$(SCAN_FLOPS),$<)),$(CHECKS)/bad/scan.log,ERROR: .*scan: chain)
+	  +tile_flops=$(call flops_of,$<)),$(CHECKS)/bad/scan.log,ERROR: .*scan: chain)
 
 # ---------------------------------------------------------------------------------------
 # Reset from x
@@ -329,3 +346,97 @@ check-handoff-bad: $(CHECK_HANDOFF)/timing.txt $(CHECK_TILE_SIGNOFF)/report.json
 	sed -f tests/cases/handoff_timing_shifted.sed $< > $(CHECKS)/bad/handoff_timing.txt
 	$(call expect_failure,python3 scripts/handoff_compare.py $(CHECKS)/bad/handoff_timing.txt $(CHECK_HANDOFF_REPORTS) > $(CHECKS)/bad/handoff.log 2>&1,\
 	  $(CHECKS)/bad/handoff.log,^FAIL handoff: dms_tile func ss setup)
+
+# ---------------------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------------------
+
+.PHONY: check-spares check-spares-tile check-spares-top check-spares-bad check-spares-scan-bad check-spares-layout-bad
+.PHONY: spare-list-tile spare-list-top
+
+# Released spare lists
+# The lists of the base are generated files kept in the repository. They are written from
+# the base's final layouts, where every spare still has the name that the flow gave it,
+# and only these targets write them. A later change is judged against them.
+SPARE_TILE_LIST := flow/spare/dms_tile.spares.csv
+SPARE_TOP_LIST := flow/spare/dms_top.spares.csv
+SPARE_LIST_TILE_DEF := build/dms_tile_spare/final.def
+SPARE_LIST_TOP_DEF := build/dms_top_spare/final.def
+SPARE_LIST_TILE_LEF := build/dms_tile_spare_views/dms_tile.lef
+CHECK_TILE_SPARES ?= $(SPARE_TILE_LIST)
+CHECK_TOP_SPARES ?= $(SPARE_TOP_LIST)
+
+# $(call spare_list,DEF,LIST,LOG[,TILE_LEF])
+define spare_list
+SPARE_DEF=$(1) SPARE_LIST=$(2) SPARE_TILE_LEF=$(4) SPARE_SOURCE="$(1) (sha256 $$(sha256sum $(1) | cut -c1-16)) through make $@" \
+$(call check_session,scripts/spare_list.tcl,$(3))
+endef
+
+spare-list-tile: $(SPARE_LIST_TILE_DEF)
+	@mkdir -p $(CHECKS)/spares
+	@$(call spare_list,$<,$(SPARE_TILE_LIST),$(CHECKS)/spares/dms_tile.list.log)
+
+spare-list-top: $(SPARE_LIST_TOP_DEF) $(SPARE_LIST_TILE_LEF)
+	@mkdir -p $(CHECKS)/spares
+	@$(call spare_list,$<,$(SPARE_TOP_LIST),$(CHECKS)/spares/dms_top.list.log,$(SPARE_LIST_TILE_LEF))
+
+# Groups, use, reach, utilization and count of each level
+# $(call spare_check,LEVEL,DEF,LIST,LOG)
+define spare_check
+CHECK_LEVEL=$(1) CHECK_SPARE_DEF=$(2) CHECK_SPARE_LIST=$(3) CHECK_TILE_LEF=$(CHECK_VIEWS)/dms_tile.lef \
+$(call check_session,scripts/check_spares.tcl,$(4))
+endef
+
+check-spares: check-spares-tile check-spares-top
+
+check-spares-tile: $(CHECK_TILE_DEF)
+	@mkdir -p $(CHECKS)/spares
+	@$(call spare_check,tile,$<,$(CHECK_TILE_SPARES),$(CHECKS)/spares/dms_tile.log)
+
+check-spares-top: $(CHECK_TOP_DEF) $(CHECK_VIEWS)/dms_tile.lef
+	@mkdir -p $(CHECKS)/spares
+	@$(call spare_check,top,$<,$(CHECK_TOP_SPARES),$(CHECKS)/spares/dms_top.log)
+
+check-spares-bad: check-spares-scan-bad check-spares-layout-bad
+
+# Bad input: group 07's spare flop put to use, clocked and fed, but left off the chains
+check-spares-scan-bad: $(CHECK_TILE_COPY) $(CHECKS)/cells/models.f
+	@mkdir -p $(CHECKS)/bad
+	sed -f tests/cases/spare_flop_unchained_netlist.sed $< > $(CHECKS)/bad/spare_flop_unchained.v
+	$(call count_flops,$(CHECKS)/bad/spare_flop_unchained.v)
+	$(call simulation_files,$(CHECKS)/bad/spare_scan.f,$(CHECKS)/bad/spare_flop_unchained.v scripts/scan_shift_tb.sv)
+	$(call expect_failure,$(call check_simulation,$(CHECKS)/bad/spare_scan.f,scan_shift_tb,$(CHECKS)/bad/spare_scan.log,\
+	  +tile_flops=$(call flops_of,$(CHECKS)/bad/spare_flop_unchained.v)),$(CHECKS)/bad/spare_scan.log,ERROR: .*scan: the chains hold)
+
+# Bad layouts: a copy of the tile's DEF through a case of tests/cases, with the counts of
+# its sections set to what is left, since the reader refuses a count that is off.
+# $(call bad_layout,CASE)
+define bad_layout
+sed -f tests/cases/$(1).sed $(CHECK_TILE_DEF) > $(CHECKS)/bad/$(1).edited.def
+awk 'FNR == NR { if (NF == 3 && $$3 == ";" && ($$1 == "COMPONENTS" || $$1 == "NETS")) section = $$1; \
+  else if ($$1 == "END") section = ""; else if (section != "" && $$1 == "-") count[section]++; next } \
+  NF == 3 && $$3 == ";" && ($$1 in count) { $$2 = count[$$1] } { print }' \
+  $(CHECKS)/bad/$(1).edited.def $(CHECKS)/bad/$(1).edited.def > $(CHECKS)/bad/$(1).def
+rm $(CHECKS)/bad/$(1).edited.def
+endef
+
+# $(call bad_spares,CASE,PATTERN)
+define bad_spares
+$(call bad_layout,$(1))
+$(call expect_failure,$(call spare_check,tile,$(CHECKS)/bad/$(1).def,$(CHECK_TILE_SPARES),$(CHECKS)/bad/$(1).log),$(CHECKS)/bad/$(1).log,$(2))
+endef
+
+# Bad inputs: a spare lost from group 07, one moved off its place, group 07's flop used
+# but on no chain, and group 01 lost whole, which leaves the south-west corner out of
+# reach. A used gate whose output is still open is harmless, so the check must pass it and
+# count it as used.
+check-spares-layout-bad: $(CHECK_TILE_DEF)
+	@mkdir -p $(CHECKS)/bad
+	$(call bad_spares,spare_missing,^FAIL groups: group 7 lacks nand2_1)
+	$(call bad_spares,spare_moved,^FAIL groups: group 7 lacks xor2_1)
+	$(call bad_spares,spare_flop_unchained,^FAIL use: spare_g07_sdfh_1.* is on no scan chain)
+	$(call bad_spares,spare_group_missing,^FAIL reach: )
+	$(call bad_layout,spare_gate_used)
+	@$(call spare_check,tile,$(CHECKS)/bad/spare_gate_used.def,$(CHECK_TILE_SPARES),$(CHECKS)/bad/spare_gate_used.log)
+	@grep -E '^pass count: .* 1 used \(spare_g07_nand2_1\)$$' $(CHECKS)/bad/spare_gate_used.log \
+	  || { echo "$@: the used gate with its output open is not counted as used"; exit 1; }

@@ -1,0 +1,4 @@
+# Group 01, in the south-west corner of the core, left out whole with its tie net
+/^    - spare_g01_tie /,/;$/d
+/^    - spare_g01_/d
+s/ ( spare_g01_[a-z0-9]*_[0-9]* [A-Z0-9]* )//g
