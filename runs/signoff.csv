@@ -55,6 +55,20 @@ dms_tile_lp,setup_slack_ns,0.032177
 dms_tile_lp,synth_cells,16505
 dms_tile_lp,timed_endpoints,13144
 dms_tile_lp,wire_length_um,95000.6
+dms_tile_spare,bench_cycles_per_event,25
+dms_tile_spare,bench_first_word_latency_cycles,61
+dms_tile_spare,cell_area_um2,2810.08
+dms_tile_spare,core_area_um2,4911.48
+dms_tile_spare,die_area_um2,5220.81
+dms_tile_spare,excepted_endpoints,0
+dms_tile_spare,exceptions,2
+dms_tile_spare,hold_slack_ns,0.007026
+dms_tile_spare,period_ns,1
+dms_tile_spare,power_mw,4.69777
+dms_tile_spare,setup_slack_ns,0.032387
+dms_tile_spare,synth_cells,16505
+dms_tile_spare,timed_endpoints,13144
+dms_tile_spare,wire_length_um,95796.1
 dms_top,bench_cycles_per_event,25
 dms_top,bench_first_word_latency_cycles,61
 dms_top,cell_area_um2,1558.21
