@@ -284,6 +284,7 @@ include flow/grade.mk
 
 include flow/lp.mk
 include flow/spare.mk
+include flow/spare_trial.mk
 
 # ---------------------------------------------------------------------------------------
 # Hand-off views
@@ -353,12 +354,13 @@ HANDOFF_TOP := $(TOP)
 HANDOFF_VIEWS := $(VIEWS)
 
 .PHONY: views handoff-set
-views: tile-gds top-gds tile-views eco fast lp
+views: tile-gds top-gds tile-views eco fast lp spare
 	$(MAKE) handoff-set
 	$(MAKE) handoff-set HANDOFF=build/handoff-1.1 HANDOFF_TILE=$(TILE_ECO) HANDOFF_TOP=$(TOP_ECO) HANDOFF_VIEWS=$(ECO_VIEWS)
 	python3 scripts/compare_views.py build/handoff/dms_tile build/handoff-1.1/dms_tile | tee build/handoff-1.1/view_changes.txt
 	$(MAKE) handoff-fast
 	$(MAKE) handoff-lp
+	$(MAKE) handoff-spare
 
 # The 0.9 ns grade's set. Its tile is a drop-in for 1.1's: the abstract outside its
 # obstructions, which gain the SLVT implant layers, must equal the 1.1 abstract line for line.
@@ -378,6 +380,24 @@ handoff-lp: lp tile-eco-views
 	diff <(sed '/^  OBS/,/^  END/d' $(ECO_VIEWS)/dms_tile.lef) <(sed '/^  OBS/,/^  END/d' build/handoff-lp/dms_tile/dms_tile.lef) \
 	  > build/handoff-lp/lef_changes.txt && echo "handoff-lp: the tile's abstract equals 1.1's but for its obstructions" \
 	  || { head -20 build/handoff-lp/lef_changes.txt; echo "handoff-lp: the tile's abstract differs from 1.1's"; exit 1; }
+
+# The spare-cell base's set. Its tile is a drop-in for 1.3's: the abstract outside its
+# obstructions must equal the 1.3 abstract line for line. It is timed in OpenSTA as 1.3's is.
+# Each level's set lists its spares with cell, group and place, and the tile's gives the
+# register groups that a spare gate can reach at SS.
+.PHONY: handoff-spare
+handoff-spare: spare tile-lp-views
+	$(MAKE) handoff-set HANDOFF=build/handoff-spare HANDOFF_TILE=$(SPARE_TILE) HANDOFF_TOP=$(SPARE_TOP) HANDOFF_VIEWS=$(SPARE_VIEWS) HANDOFF_TIMER=sta_session \
+	  HANDOFF_TIMING_SCRIPT=scripts/handoff_timing_sta.tcl
+	$(call spare_list,$(SPARE_TILE)/final.def,build/handoff-spare/dms_tile/spares.csv,build/handoff-spare/logs/dms_tile.spares.log)
+	$(call spare_list,$(SPARE_TOP)/final.def,build/handoff-spare/dms_top/spares.csv,build/handoff-spare/logs/dms_top.spares.log,$(SPARE_VIEWS)/dms_tile.lef)
+	REACH_TABLE=build/handoff-spare/dms_tile/spare_reach.txt REACH_NETLIST=build/handoff-spare/dms_tile/dms_tile.v \
+	REACH_SPEF=build/handoff-spare/dms_tile/dms_tile.spef REACH_SDC=build/handoff-spare/dms_tile/dms_tile.func.ss.sdc \
+	  $(call sta_session,scripts/spare_reach.tcl,build/handoff-spare/logs/dms_tile.spare_reach.log)
+	cat build/handoff-spare/dms_tile/spare_reach.txt
+	diff <(sed '/^  OBS/,/^  END/d' $(LP_VIEWS)/dms_tile.lef) <(sed '/^  OBS/,/^  END/d' build/handoff-spare/dms_tile/dms_tile.lef) \
+	  > build/handoff-spare/lef_changes.txt && echo "handoff-spare: the tile's abstract equals 1.3's but for its obstructions" \
+	  || { head -20 build/handoff-spare/lef_changes.txt; echo "handoff-spare: the tile's abstract differs from 1.3's"; exit 1; }
 
 handoff-set:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dms_tile $(HANDOFF)/dms_top $(HANDOFF)/logs
@@ -436,6 +456,10 @@ signoff: views
 	$(MAKE) echo-bench-fast
 	$(MAKE) -k own-checks-lp
 	$(MAKE) echo-bench-lp
+	$(MAKE) signoff-tile-spare
+	$(MAKE) signoff-top-spare
+	$(MAKE) -k own-checks-spare
+	$(MAKE) echo-bench-spare
 
 SIGNOFF_FLAGS :=
 SIGNOFF_VERDICTS := PASS|OPEN
@@ -501,6 +525,25 @@ own-checks-lp:
 
 echo-bench-lp: lp-sources
 	$(MAKE) echo-bench ECHO_BENCH_DIR=build/echo-lp RTL_FILES="$(addprefix $(LP_SOURCES)/,$(RTL_FILES))" \
+	  ECHO_BENCH_FILES="$(addprefix $(LP_SOURCES)/,$(ECHO_BENCH_FILES))"
+
+# The spare-cell base
+.PHONY: signoff-tile-spare signoff-top-spare own-checks-spare echo-bench-spare
+
+signoff-tile-spare:
+	$(call signoff_run,dms_tile_spare)
+
+signoff-top-spare:
+	$(call signoff_run,dms_top_spare)
+
+# Its own checks read its hand-off set and its sign-off runs, with the spare rules; its echo
+# bench runs the recovered sources, which are the base's.
+own-checks-spare:
+	$(MAKE) -k own-checks CHECKS=build/checks-spare CHECK_HANDOFF=build/handoff-spare CHECK_SPARES=1 \
+	  CHECK_TILE_SIGNOFF=build/signoff/dms_tile_spare CHECK_TOP_SIGNOFF=build/signoff/dms_top_spare
+
+echo-bench-spare: lp-sources
+	$(MAKE) echo-bench ECHO_BENCH_DIR=build/echo-spare RTL_FILES="$(addprefix $(LP_SOURCES)/,$(RTL_FILES))" \
 	  ECHO_BENCH_FILES="$(addprefix $(LP_SOURCES)/,$(ECHO_BENCH_FILES))"
 
 # The own checks and the echo bench of release 1.1 read its hand-off set, its sign-off runs

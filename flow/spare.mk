@@ -82,12 +82,15 @@ $(SPARE_TILE)/equivalence/pass: $(SPARE_TILE)/equivalence.sha
 	$(call equivalence,dms_tile,$(SPARE_TILE)/global.odb,$(LP_TILE)/synth_stages,$(SPARE_TILE)/equivalence,$(LP_TILE_RTL),rst_n)
 	touch $@
 
+# The floorplan and scan check, and the spare check against the released spare list
 $(SPARE_TILE)/layout-check.sha: $(SPARE_TILE)/global.odb FORCE
-	$(call stamp,$(SPARE_TILE)/global.def scripts/check_floorplan.tcl flow/dms_tile/setup.tcl signoff/dms_tile.limits.toml)
+	$(call stamp,$(SPARE_TILE)/global.def scripts/check_floorplan.tcl flow/dms_tile/setup.tcl signoff/dms_tile.limits.toml \
+	  scripts/spare_lib.tcl scripts/check_spares.tcl $(SPARE_TILE_LIST))
 
 $(SPARE_TILE)/global.layout-check: $(SPARE_TILE)/layout-check.sha
 	BLOCK=dms_tile DEF=$(SPARE_TILE)/global.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(SPARE_TILE)/global.layout-check.log 2>&1 || { tail -20 $(SPARE_TILE)/global.layout-check.log; exit 1; }
 	tail -3 $(SPARE_TILE)/global.layout-check.log
+	$(call spare_check,tile,$(SPARE_TILE)/global.def,$(SPARE_TILE_LIST),$(SPARE_TILE)/global.spares.log)
 	touch $@
 
 # Views of the tile, written as the released ones from the final tile

@@ -41,7 +41,7 @@ locked_make() {
 rm -rf build/ci
 mkdir -p build/ci
 start=$SECONDS
-steps=(eco-sources lp-sources top-function top-eco-function grade-top-design grade-tile-design lp-top-design tile-function tile-eco-function echo-bench tile-layout tile-early top-synthesis top-early grade-tile-layout grade-tile-early grade-top-synthesis grade-top-early lp-tile-layout lp-tile-early lp-top-synthesis lp-top-early lp-tile-function echo-bench-lp)
+steps=(eco-sources lp-sources top-function top-eco-function grade-top-design grade-tile-design lp-top-design tile-function tile-eco-function echo-bench tile-layout tile-early top-synthesis top-early grade-tile-layout grade-tile-early grade-top-synthesis grade-top-early lp-tile-layout lp-tile-early lp-top-synthesis lp-top-early lp-tile-function echo-bench-lp spare-tile-design spare-top-design spare-tile-layout spare-tile-early spare-top-synthesis spare-top-early)
 
 # The release 1.1 sources, a copy with the patches of eco/ applied, which its checks read, and
 # the power recovery's, a copy of those with lp/rtl.patch applied
@@ -61,17 +61,28 @@ lanes=$!
   step lp-top-design signoff_partial 5 build/signoff/ci-top-lp-design signoff/dms_top_lp.toml --only lock,design ) &
 lanes="$lanes $!"
 
-# Lane 4: the power recovery. Its tile through global placement with the floorplan and scan
-# check and the proof against the recovered RTL, its tile's views for the top's synthesis, the
-# early run of each level, then the function checks of the recovered RTL, which differs from
-# 1.1's in the tile alone, and the echo bench on it. The top's bench, coverage and mutants are
-# those of 1.1 with the recovered tile inside, and run at sign-off.
+# Lane 4: the power recovery, then the spare-cell base. The recovered tile through global
+# placement with the floorplan and scan check and the proof against the recovered RTL, its
+# tile's views for the top's synthesis, the early run of each level, then the function checks
+# of the recovered RTL, which differs from 1.1's in the tile alone, and the echo bench on it.
+# The top's bench, coverage and mutants are those of 1.1 with the recovered tile inside, and
+# run at sign-off.
 ( step lp-tile-layout locked_make tile-lp-ci
   step lp-tile-early signoff_partial 5 build/signoff/ci-tile-lp-early signoff/dms_tile_lp.toml --early build/dms_tile_lp/global.def
   step lp-top-synthesis locked_make top-lp-synth tile-lp-views
   step lp-top-early signoff_partial 5 build/signoff/ci-top-lp-early signoff/dms_top_lp.toml --early build/dms_top_lp/synth.v
   step lp-tile-function signoff_partial 5 build/signoff/ci-tile-lp-function signoff/dms_tile_lp.toml --only lock,design,bench,coverage,mutants
-  step echo-bench-lp locked_make echo-bench-lp ) &
+  step echo-bench-lp locked_make echo-bench-lp
+  # The spare-cell base on the same lane: the lock and design checks of both levels, whose
+  # sources and benches are the recovered part's, checked above; its tile through global
+  # placement with the floorplan, scan and spare check and the proof against the recovered
+  # RTL; its tile's views for the top's synthesis; and the early run of each level
+  step spare-tile-design signoff_partial 5 build/signoff/ci-tile-spare-design signoff/dms_tile_spare.toml --only lock,design
+  step spare-top-design signoff_partial 5 build/signoff/ci-top-spare-design signoff/dms_top_spare.toml --only lock,design
+  step spare-tile-layout locked_make tile-spare-ci
+  step spare-tile-early signoff_partial 5 build/signoff/ci-tile-spare-early signoff/dms_tile_spare.toml --early build/dms_tile_spare/global.def
+  step spare-top-synthesis locked_make top-spare-synth tile-spare-views
+  step spare-top-early signoff_partial 5 build/signoff/ci-top-spare-early signoff/dms_top_spare.toml --early build/dms_top_spare/synth.v ) &
 lanes="$lanes $!"
 
 # Lane 3, also on five jobs: the tile's function checks of both releases and the echo
