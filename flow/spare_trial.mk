@@ -4,7 +4,7 @@ SPARE_TRIAL := build/dms_tile_spare_trial
 SPARE_TRIAL_MODES := func shift
 SPARE_TRIAL_CORNERS := ss ff
 SPARE_TRIAL_THREADS := 4
-SPARE_TRIAL_CHECKS := frozen,placement,goals
+SPARE_TRIAL_CHECKS := frozen,placement,goals,slack
 
 .PHONY: spare-trial spare-trial-layout spare-trial-timing spare-trial-frozen
 
@@ -50,7 +50,8 @@ $(SPARE_TRIAL)/timing.rpt: $(SPARE_TRIAL)/timing.sha
 	mv $@.new $@
 
 # Sign-off's frozen check against the finished spare-cell tile, with the placement check,
-# which measures the outline that the locked goals read, and the goals
+# which measures the outline that the locked goals read, the goals, and the slack check on
+# the changed tile
 $(SPARE_TRIAL)/frozen.sha: $(SPARE_TRIAL)/trial.odb FORCE
 	$(call stamp,$(SPARE_TRIAL)/trial.def $(SPARE_TILE)/final.def flow/spare/trial.toml signoff/dms_tile.limits.toml,$(SPARE_TRIAL_CHECKS))
 
