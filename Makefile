@@ -383,8 +383,8 @@ handoff-lp: lp tile-eco-views
 
 # The spare-cell base's set. Its tile is a drop-in for 1.3's: the abstract outside its
 # obstructions must equal the 1.3 abstract line for line. It is timed in OpenSTA as 1.3's is.
-# Each level's set lists its spares with cell, group and place, and the tile's gives the
-# register groups that a spare gate can reach at SS.
+# Each level's set lists its spares with cell, group and place, and the register groups of
+# its own logic that a spare gate can reach at SS.
 .PHONY: handoff-spare
 handoff-spare: spare tile-lp-views
 	$(MAKE) handoff-set HANDOFF=build/handoff-spare HANDOFF_TILE=$(SPARE_TILE) HANDOFF_TOP=$(SPARE_TOP) HANDOFF_VIEWS=$(SPARE_VIEWS) HANDOFF_TIMER=sta_session \
@@ -395,6 +395,11 @@ handoff-spare: spare tile-lp-views
 	REACH_SPEF=build/handoff-spare/dms_tile/dms_tile.spef REACH_SDC=build/handoff-spare/dms_tile/dms_tile.func.ss.sdc \
 	  $(call sta_session,scripts/spare_reach.tcl,build/handoff-spare/logs/dms_tile.spare_reach.log)
 	cat build/handoff-spare/dms_tile/spare_reach.txt
+	REACH_LEVEL=dms_top REACH_TABLE=build/handoff-spare/dms_top/spare_reach.txt REACH_TILE_LIB=build/handoff-spare/dms_tile/dms_tile.ss.lib \
+	REACH_NETLIST=build/handoff-spare/dms_top/dms_top.v REACH_SPEF=build/handoff-spare/dms_top/dms_top.spef \
+	REACH_SDC=build/handoff-spare/dms_top/dms_top.func.ss.sdc \
+	  $(call sta_session,scripts/spare_reach.tcl,build/handoff-spare/logs/dms_top.spare_reach.log)
+	cat build/handoff-spare/dms_top/spare_reach.txt
 	diff <(sed '/^  OBS/,/^  END/d' $(LP_VIEWS)/dms_tile.lef) <(sed '/^  OBS/,/^  END/d' build/handoff-spare/dms_tile/dms_tile.lef) \
 	  > build/handoff-spare/lef_changes.txt && echo "handoff-spare: the tile's abstract equals 1.3's but for its obstructions" \
 	  || { head -20 build/handoff-spare/lef_changes.txt; echo "handoff-spare: the tile's abstract differs from 1.3's"; exit 1; }
@@ -435,14 +440,16 @@ handoff-set:
 ci:
 	scripts/run_ci.sh
 
-# Every level from its sources to GDS, releases 1.0 and 1.1, the 0.9 ns grade and the power
-# recovery, then for each of them the sign-off of the tile and of the top, the project's own
-# checks on its hand-off set and the echo bench, which sign-off cannot run. Each signoff run
-# ends on its verdict line; OPEN passes only while every failure stands in signoff/pending.
+# Every level from its sources to GDS, releases 1.0 and 1.1, the 0.9 ns grade, the power
+# recovery and the spare-cell base, then for each of them the sign-off of the tile and of the
+# top, the project's own checks on its hand-off set and the echo bench, which sign-off cannot
+# run. Each signoff run ends on its verdict line; OPEN passes only while every failure
+# stands in signoff/pending.
 #
 # The grade's sign-offs run beside 1.0's and the recovery's beside 1.1's, on 7 jobs against
 # 8, so that no more than 15 are busy; 1.0 and 1.1 keep the job count of their own release
-# runs. A top's sign-off reads its tile's report, so each pair of tiles ends before the tops.
+# runs. The spare-cell base's run alone on 15. A top's sign-off reads its tile's report, so
+# each pair of tiles ends before the tops.
 signoff: views
 	$(MAKE) -j 2 signoff-tile signoff-tile-fast
 	$(MAKE) -j 2 signoff-top signoff-top-fast
@@ -470,6 +477,8 @@ SIGNOFF_JOBS_dms_tile_fast := 7
 SIGNOFF_JOBS_dms_top_fast := 7
 SIGNOFF_JOBS_dms_tile_lp := 7
 SIGNOFF_JOBS_dms_top_lp := 7
+SIGNOFF_JOBS_dms_tile_spare := 15
+SIGNOFF_JOBS_dms_top_spare := 15
 
 # $(call signoff_run,CONFIGURATION)
 define signoff_run

@@ -246,6 +246,7 @@ if {$level eq "top"} {
 set reach_limit [dict get {tile 15.0 top 16.0} $level]
 set limit [ord::microns_to_dbu $reach_limit]
 set cells 0
+set outside 0
 set beyond 0
 set worst 0
 set worst_cell ""
@@ -255,7 +256,10 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    if {$x >= $strip_east} continue
+    if {$x >= $strip_east} {
+        incr outside
+        continue
+    }
     incr cells
     set nearest Inf
     foreach middle $middles {
@@ -270,13 +274,17 @@ foreach inst [$block getInsts] {
         set worst_cell [$inst getName]
     }
 }
+# The top's cells in the channels (the trunk's taps and repeaters, the links between tiles
+# and what the placer put in the rows there) are out of every group's reach, and are
+# counted apart.
 set where [expr {$level eq "top" ? "cells of the control strip" : "cells"}]
+set apart [expr {$level eq "top" ? ", $outside cells in the channels outside the rule" : ""}]
 if {$beyond} {
-    fail [format "reach: %d of %d %s beyond %.1f um of a group, the farthest %s at %.2f um" \
-        $beyond $cells $where $reach_limit $worst_cell [um $worst]]
+    fail [format "reach: %d of %d %s beyond %.1f um of a group, the farthest %s at %.2f um%s" \
+        $beyond $cells $where $reach_limit $worst_cell [um $worst] $apart]
 } else {
-    pass [format "reach: %d %s within %.1f um of a group, the farthest %s at %.2f um" \
-        $cells $where $reach_limit $worst_cell [um $worst]]
+    pass [format "reach: %d %s within %.1f um of a group, the farthest %s at %.2f um%s" \
+        $cells $where $reach_limit $worst_cell [um $worst] $apart]
 }
 
 # Utilization and count

@@ -352,6 +352,7 @@ check-handoff-bad: $(CHECK_HANDOFF)/timing.txt $(CHECK_TILE_SIGNOFF)/report.json
 # ---------------------------------------------------------------------------------------
 
 .PHONY: check-spares check-spares-tile check-spares-top check-spares-bad check-spares-scan-bad check-spares-layout-bad
+.PHONY: check-spares-top-bad
 .PHONY: spare-list-tile spare-list-top
 
 # Released spare lists
@@ -397,7 +398,7 @@ check-spares-top: $(CHECK_TOP_DEF) $(CHECK_VIEWS)/dms_tile.lef
 	@mkdir -p $(CHECKS)/spares
 	@$(call spare_check,top,$<,$(CHECK_TOP_SPARES),$(CHECKS)/spares/dms_top.log)
 
-check-spares-bad: check-spares-scan-bad check-spares-layout-bad
+check-spares-bad: check-spares-scan-bad check-spares-layout-bad check-spares-top-bad
 
 # Bad input: group 07's spare flop put to use, clocked and fed, but left off the chains
 check-spares-scan-bad: $(CHECK_TILE_COPY) $(CHECKS)/cells/models.f
@@ -408,11 +409,11 @@ check-spares-scan-bad: $(CHECK_TILE_COPY) $(CHECKS)/cells/models.f
 	$(call expect_failure,$(call check_simulation,$(CHECKS)/bad/spare_scan.f,scan_shift_tb,$(CHECKS)/bad/spare_scan.log,\
 	  +tile_flops=$(call flops_of,$(CHECKS)/bad/spare_flop_unchained.v)),$(CHECKS)/bad/spare_scan.log,ERROR: .*scan: the chains hold)
 
-# Bad layouts: a copy of the tile's DEF through a case of tests/cases, with the counts of
-# its sections set to what is left, since the reader refuses a count that is off.
-# $(call bad_layout,CASE)
+# Bad layouts: a copy of the tile's DEF, or of another, through a case of tests/cases, with
+# the counts of its sections set to what is left, since the reader refuses a count that is off.
+# $(call bad_layout,CASE[,DEF])
 define bad_layout
-sed -f tests/cases/$(1).sed $(CHECK_TILE_DEF) > $(CHECKS)/bad/$(1).edited.def
+sed -f tests/cases/$(1).sed $(or $(2),$(CHECK_TILE_DEF)) > $(CHECKS)/bad/$(1).edited.def
 awk 'FNR == NR { if (NF == 3 && $$3 == ";" && ($$1 == "COMPONENTS" || $$1 == "NETS")) section = $$1; \
   else if ($$1 == "END") section = ""; else if (section != "" && $$1 == "-") count[section]++; next } \
   NF == 3 && $$3 == ";" && ($$1 in count) { $$2 = count[$$1] } { print }' \
@@ -427,16 +428,30 @@ $(call expect_failure,$(call spare_check,tile,$(CHECKS)/bad/$(1).def,$(CHECK_TIL
 endef
 
 # Bad inputs: a spare lost from group 07, one moved off its place, group 07's flop used
-# but on no chain, and group 01 lost whole, which leaves the south-west corner out of
-# reach. A used gate whose output is still open is harmless, so the check must pass it and
-# count it as used.
+# but on no chain, group 01 lost whole, which leaves the south-west corner out of reach,
+# and the tile's RVT inverters sized up past its utilization. A used gate whose output is
+# still open is harmless, so the check must pass it and count it as used.
 check-spares-layout-bad: $(CHECK_TILE_DEF)
 	@mkdir -p $(CHECKS)/bad
 	$(call bad_spares,spare_missing,^FAIL groups: group 7 lacks nand2_1)
 	$(call bad_spares,spare_moved,^FAIL groups: group 7 lacks xor2_1)
 	$(call bad_spares,spare_flop_unchained,^FAIL use: spare_g07_sdfh_1.* is on no scan chain)
 	$(call bad_spares,spare_group_missing,^FAIL reach: )
+	$(call bad_spares,spare_utilization_over,^FAIL utilization: [0-9.]+% with the spares counted)
 	$(call bad_layout,spare_gate_used)
 	@$(call spare_check,tile,$(CHECKS)/bad/spare_gate_used.def,$(CHECK_TILE_SPARES),$(CHECKS)/bad/spare_gate_used.log)
 	@grep -E '^pass count: .* 1 used \(spare_g07_nand2_1\)$$' $(CHECKS)/bad/spare_gate_used.log \
 	  || { echo "$@: the used gate with its output open is not counted as used"; exit 1; }
+
+# $(call bad_top_spares,CASE,PATTERN)
+define bad_top_spares
+$(call bad_layout,$(1),$(CHECK_TOP_DEF))
+$(call expect_failure,$(call spare_check,top,$(CHECKS)/bad/$(1).def,$(CHECK_TOP_SPARES),$(CHECKS)/bad/$(1).log),$(CHECKS)/bad/$(1).log,$(2))
+endef
+
+# Bad inputs of the top: a spare lost from group 09, and group 01 lost whole, which leaves
+# the south end of the control strip out of reach
+check-spares-top-bad: $(CHECK_TOP_DEF) $(CHECK_VIEWS)/dms_tile.lef
+	@mkdir -p $(CHECKS)/bad
+	$(call bad_top_spares,spare_top_missing,^FAIL groups: group 9 lacks xor2_1)
+	$(call bad_top_spares,spare_top_group_missing,^FAIL reach: [0-9]+ of [0-9]+ cells of the control strip beyond)
