@@ -129,3 +129,18 @@ dms_top_lp,setup_slack_ns,0.055129
 dms_top_lp,synth_cells,6061
 dms_top_lp,timed_endpoints,11754
 dms_top_lp,wire_length_um,61093.7
+dms_top_spare,bench_cycles_per_event,25
+dms_top_spare,bench_first_word_latency_cycles,61
+dms_top_spare,cell_area_um2,1565.28
+dms_top_spare,core_area_um2,81980.2
+dms_top_spare,die_area_um2,85044.6
+dms_top_spare,excepted_endpoints,4
+dms_top_spare,exceptions,4
+dms_top_spare,hold_slack_ns,0.007266
+dms_top_spare,max_delays_ns,11
+dms_top_spare,period_ns,1
+dms_top_spare,power_mw,59.8104
+dms_top_spare,setup_slack_ns,0.05455
+dms_top_spare,synth_cells,6060
+dms_top_spare,timed_endpoints,11754
+dms_top_spare,wire_length_um,61204.9
