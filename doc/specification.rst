@@ -850,3 +850,232 @@ What the recovered part keeps. Throughput (25 cycles a crossing), latency
 chain ports and count, the tile's abstract outside its obstructions (held
 line for line against 1.1's by ``make handoff-lp``), and every figure of the
 interface. Its Liberty views are new, written from the recovered tile.
+
+Spare-cell base
+---------------
+
+No released layout has a spare cell, so a change of function after the
+masks of release 1.3 would need new base layers. The spare-cell base is the
+recovered part of release 1.3 laid out again at both levels with groups of
+unused kit cells spread over each level's logic, so that a later change can
+be made in the metal layers alone. It is a new base, not an ECO. The
+sources, the testbench and the function are those of 1.3 (the 1.1 sources
+with ``lp/rtl.patch``), and the part is a drop-in for 1.3: the same ports,
+pin shapes, layers, pin order and outline (tile 80.568 × 64.8 um, top
+562.464 × 151.2 um), held by a ``[frozen]`` table against 1.3's final
+layouts. The tile's Liberty views are new, as are the netlists and
+parasitics: the base's tile is clocked 11.4 ps earlier than 1.3's at SS,
+more than the 10 ps within which a view must match its layout, so the base
+is timed with its own views, and the top is laid out again over them. Every
+limit of the released part applies. The levels are ``dms_tile_spare`` and
+``dms_top_spare``, and the power goals are 1.3's figures plus 2%: at most
+4.90 mW a tile and 62.28 mW for the block.
+
+The group. A spare group is one run of 4.32 um in a row:
+
+=============  =====  ===================================================
+cell           count  a later change uses it to
+=============  =====  ===================================================
+NAND2xp5       2      build a two-input condition into a signal
+NOR2xp33       2      the same, or invert a signal with the tie input
+INVx2          2      invert or, as a pair, buffer a net
+AOI22xp5       1      merge two conditions
+OAI21xp5       1      gate a condition
+XOR2xp5        1      compare or invert under control
+HB1xp67        2      fix the hold of the new paths
+SDFHx1         1      add a register
+TIELOx1        1      hold every input of the group low
+=============  =====  ===================================================
+
+With its tie cell a group is 1.166 um². The logic cells are LVT, so that a
+spare costs less of a path's slack. Every input is on the group's tie net
+and every output is open. The flop's clock pin is tied low too and it is on
+no scan chain, since a flop on the running clock costs clock power in every
+cycle and changes the tree. The hold cells are there because metal alone
+can add no cell: a used flop makes two new shift hops, and 1.3 needed 122
+hold buffers on hops between clock branches. A spare is named by group,
+kind and index (``spare_g07_nand2_1``), its group's tie net
+``spare_g07_tie``. The spares are not in the RTL and add no function now.
+They are the one kind of cell that does not serve the present function:
+they are there so that a later change of it can be made without new base
+layers, and they are listed, counted and checked apart from the logic
+(about 1% of each level's cell area). They stay out of the size check's
+estimate.
+
+Grid and distance. The tile has 24 groups on a grid of 6 × 4 over its core
+(78.408 × 62.64 um), one at the middle of each cell of the grid, with
+pitches of 13.07 × 15.66 um. Every point of the core is then within
+6.53 + 7.83 = 14.36 um (Manhattan) of a grid point, and the spare check
+reads 14.34 um from the farthest cell to the middle of a group, against 15
+um. Most of the top's own cells sit in the 24.2 um control strip west of
+the tiles. The top has 16 groups in two columns of eight down the strip,
+with pitches of 12.10 × 18.36 um, and no group in the channels between
+tiles. The farthest of the strip's 9,276 cells is 15.04 um from a group,
+against 16 um. The 525 cells that stand in the channels (by their middle,
+east of the first column of tiles) are out of every group's reach: 53
+cells of the clock trunk, 227 buffers and inverters, mostly on the links
+between tiles, 48 tie cells of the tiles' index pins, and 116 flops with 81
+logic cells that the placer put in the channels' rows as it did in 1.3 (83
+flops of the candidate buffer, 20 of the configuration sender, 11 of the
+registers and 2 of the reset). A later change that
+touches those must be made at the cells of the strip that feed or read
+them, or needs a new base. The clock trunk and the strip's tree are
+built as in 1.3, around the groups.
+
+The groups are put in by a stage script of the layout flow
+(``flow/spare/insert.tcl``), after global placement and the scan stitch, so
+that no chain takes a spare flop, and before the port buffers and the
+repairs. For each grid point the script queries the core's rows and sites
+and takes the run of 80 free sites nearest to the point, in the row whose
+middle is nearest, free meaning covered by no fixed cell, block or
+blockage. Every group landed within 0.135 um of its point. The places are
+firm, so that legalization moves other cells around them, and the gates
+and tie cells are ``dont_touch``; the flops are left free, since a
+``dont_touch`` flop stops the tree builder. Each later stage checks that
+every group is whole and in place before it saves.
+
+Area given back. The tile's limit is 58% of its core with the spares
+counted as cells. 1.3 counts 2,828.64 um² (cells and taps), 57.59% of
+4,911.48 um², and 58% allows 2,848.66 um², so the 27.99 um² of the 24
+groups need 7.97 um² back elsewhere. Between the scan netlist and the routed
+1.3 tile the layout put in 77.1 um² of repair buffers and remapped cells
+and took out 16.6 um², built 58.3 um² of clock tree, 45.2 um² of hold
+buffers (575) and 15.2 um² of port buffers, and sized cells up by a net
+10.5 um². Of the repair buffers, 66.0 um² came from the timing-driven
+global placement, which buffers at an overflow of 0.35, while the cells
+are still far from their places, and keeps what it put in. The base's
+timing-driven placement weights nets by timing as before but leaves the
+netlist alone (``-keep_resize_below_overflow 0``), and the repair after
+placement buffers on legal places. Hold buffers were no source, since each
+fixes a real miss. The records are run record ``spare-build-1``:
+
+==========================  =========  =============  ============
+tile, um²                   1.3        spares, 1.3    spare-cell
+                                       settings       base
+==========================  =========  =============  ============
+placed                      2,717.0    2,752.2        2,739.1
+after the tree and repair   2,814.1    2,823.7        2,817.1
+routed, counted             2,828.6    2,840.7        2,833.8
+utilization                 57.59%     57.84%         57.70%
+==========================  =========  =============  ============
+
+Against 1.3, the routed base has 18.5 um² less of repair buffers (net of
+the cells that repair took out), 3.1 um² less of clock tree, 2.3 um² less
+of hold buffers (549) and 0.2 um² less of port buffers, and 1.3 um² more of
+upsized cells: 22.8 um² given back, which holds 57.70% with 14.8 um² to spare. The first placed spare
+tile, with 1.3's settings, came out 7.2 um² over 1.3 and the spares at
+placement.
+
+What sign-off sees. The spares are cells with tied inputs and open outputs,
+and sign-off reads them as part of the netlist with no entry. The first
+placed spare tile went through sign-off's logic checks before any routing:
+size, structure, equivalence, the RTL check, crossings and frozen passed.
+The equivalence and RTL checks pair the 3,224 registers of the RTL and leave
+the unloaded spare flops out, structure finds no unlisted constant output
+or undriven pin, and crossings sees the spare flops' clock pins held
+constant. Power counts the spares' leakage, and the electrical and timing
+checks see no path through them. In the layout flow, check_setup names the
+spare flops as unclocked registers, so the flow's constraint check leaves
+out the flops that are unused by their connections, and any other gap
+still stops a stage.
+
+The own checks tell a spare by its connections, not by its name, since a
+later change uses some spares and keeps their names. A cell whose inputs
+are all on a tie net and whose outputs are open is unused. A used spare is
+held to the rules of every other cell: a used flop must be clocked, on a
+scan chain, and counted by the scan flush. The spare check of each level
+(``scripts/check_spares.tcl``) counts the groups by kind and place against
+the released spare list (``flow/spare/dms_tile.spares.csv`` and
+``dms_top.spares.csv``, written from the base's final layouts): every group
+complete, each spare at its listed cell, place and orientation, the unused
+ones tied and unloaded, the distance at each level, and the tile's
+utilization with the spares counted. Each rule was seen to fail on a bad
+input from ``tests/cases``, among them a used spare flop left off every
+chain.
+
+Reach. A spare gate joins a signal through its own wire, and the signal's
+driver sees the added load. At SS a NAND2xp5 14 um from its net costs
+about 38 ps in the gate (2.4 fF of wire and one input pin), 7 to 20 ps on
+a driver of INVx1 strength or more and about 1 ps in the wires, so a
+signal needs 60 ps of setup slack at SS to take a NAND2 or an INV. A NOR2
+or an XOR2 costs about 20 ps more and needs 80 ps. The register groups
+below those figures, by their worst endpoint at SS:
+
+==========  ================================  ===================  =============
+level       register group                    worst setup at SS    below
+==========  ================================  ===================  =============
+tile        lane stages 2, 4, 5 and 6         32.4 to 42.0 ps      60 and 80 ps
+tile        window lists                      38.7 ps              60 and 80 ps
+tile        merge                             66.1 ps              80 ps
+top         status counters (``u_status``)    54.6 ps              60 and 80 ps
+top         result path (``u_result``)        69.0 ps              80 ps
+==========  ================================  ===================  =============
+
+Every other group has 102 ps or more. A change in those groups must be
+timed before it is made, may take only the faster spares, or needs a new
+base. The hand-off set lists every group of each level with its worst
+slack (``dms_tile/spare_reach.txt``, ``dms_top/spare_reach.txt``). The
+figures hold for a group's farthest cell in the tile (14 um); in the strip
+a cell can be 16 um away, which adds a little wire.
+
+A later change. A change in metal alone on this base is made as a stage
+script on a copy of the finished database, fill included, and checked with
+sign-off's ``frozen`` check keeping ``base_layers`` against the released
+database, so that spares, fill and taps cannot move and no cell can be
+added. A change of function takes these steps:
+
+1. Write the change as a patch on the base's sources, as release 1.1's ECO
+   was, and synthesize the patched RTL. The changed registers' fan-in
+   cones of the new netlist say which gates the change needs.
+2. Choose the spares by their connections, in the groups nearest the
+   logic, and only for signals with at least the reach of setup slack at
+   SS (below). A new register takes the clock of the registers that it
+   works with: the branch of their clock gate, or the free clock for one
+   that loads in every cycle. It joins a chain between two neighbours of
+   that branch that share a scan enable net, and takes its clock from the
+   branch's leaf net nearest to it. Both new shift hops are timed for hold
+   at FF before the pair is chosen, and a group's HB1xp67 fix them if they
+   miss. Most of the tile's flops are behind clock gates, and the free
+   clock has few leaves near some groups, so a free-running register can
+   take a longer clock wire, which the hold screen then covers.
+3. Take ``dont_touch`` off the used spares and their tie nets, move the
+   pins inside an incremental global route, destroy the wires of every net
+   that a pin left or joined, set ``dont_touch`` again and route the
+   changed nets in detail. Fill and every other wire stay.
+4. Extract, write the GDS and time the new paths in both modes, setup at
+   SS and hold at FF.
+5. Sign off the changed tile in full with its own configuration: the
+   patched RTL, the changed netlist for the equivalence checks, and a
+   ``[frozen]`` table that keeps ``base_layers``, ports, pins, pin order
+   and outline against the released database. Write the tile's views
+   again and sign off the top with them; the top's layout stays unless the
+   change reaches it. The own checks then run on the new hand-off set,
+   whose spare lists show the spares used.
+
+The trial change (``make spare-trial``) went through steps 2 to 4 and the
+frozen part of step 5 on a copy of the base tile. It put group 08's NOR2
+and INV on a live net 12.4 um away, so that two of its three loads see the
+same value through both gates, and stitched the group's flop into chain 1
+between two registers of window list 1, clocked from that list's gated
+branch, with its D input left on the tie net. It routed 8 nets (5 with
+their wires taken off, 3 new) with no violation (run record
+``spare-trial-1``):
+
+=====================================================  ===============
+trial figure                                           after the change
+=====================================================  ===============
+setup at SS lost by the two loads moved (``func``)     57.6 ps
+setup at SS lost by the load left on the driver        7.1 ps
+hold at FF through the two gates                       60.9 ps
+hold at FF into and out of the flop                    16.4 / 11.9 ps
+hold at FF of the two hops, screened before routing    17.1 / 12.3 ps
+tile worst setup at SS / hold at FF                    32.4 / 7.0 ps
+=====================================================  ===============
+
+The tile's worst figures are the base's. Sign-off's frozen check passed
+with ``base_layers`` at 0 changes and no cell added, removed, resized or
+moved, and its slack check passed on the changed tile. The used flop made
+chain 1 807 flops long and turned its output's polarity, which a test
+program of such a change must expect. The trial made no GDS and no patch,
+so no equivalence, DRC, LVS or antenna check ran on it, and its flop holds
+no working value. It does not ship.
