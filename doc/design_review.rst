@@ -17,7 +17,11 @@ review of the power recovery plan against its budgets and the released
 design. Rows Q1 to Q7 come from the review of the
 specification's section on the power recovery, held with one reviewer who
 had no part in it, with the requirements, the specification and the
-section. In the table t counts cycles of ``clk`` in one tile, with t = 0 the
+section. Rows S1 to S5 come from the review of the spare-cell base plan
+against the released 1.3 layout and what a later change in metal alone
+needs, and rows T1 to T9 from the review of the specification's section on
+the spare-cell base, held in the same way with one reviewer who had no part
+in it. In the table t counts cycles of ``clk`` in one tile, with t = 0 the
 cycle in which candidate 0 is in the tile's input register, and K stands for
 ``PAIRS_KEPT``.
 
@@ -733,6 +737,165 @@ of the gates and four lesser points.
        ended undecided and proves nothing. It stays open, and the benches'
        comparison of both with the model at the pins stands in.
      - Run record ``lp-build-1``.
+   * - S1
+     - A later change has no cell to fix hold with. A used spare flop
+       clocked from one branch and stitched next to flops of another makes
+       two shift hops across branches, and at FF the SDFHx1's clock-to-Q
+       of about 35 to 47 ps does not cover the hold time, 10 ps of
+       uncertainty and 5% OCV on the unshared tree. 1.3 needed 122 hold
+       buffers on such hops, and metal alone adds no cell.
+     - high
+     - Each group holds two HB1xp67 in place of the plan's BUFx4
+       (1.166 um² a group). A used flop is clocked and stitched within its
+       own branch, and both new hops are timed for hold at FF before a
+       spare is chosen.
+     - The trial change (``make spare-trial``: 16.4 and 11.9 ps of hold at
+       FF on the hops); the spare check's group content.
+   * - S2
+     - A spare gate cannot reach a signal on a near-critical path: a
+       NAND2xp5 14 um from its net costs 50 to 60 ps at SS with its wire
+       and the load on the original driver, against +32.2 ps of worst tile
+       slack, and the tightest stages are where a selector fix is likely.
+     - medium
+     - The spare logic cells are LVT. The specification states the reach
+       as 60 ps of setup slack at SS, and the hand-off set lists the
+       register groups below it (lane stages 2, 4, 5 and 6 and the window
+       lists).
+     - The trial change's timing (57.6 ps through a NOR2 and an INV); the
+       hand-off set's ``spare_reach.txt``.
+   * - S3
+     - The area that makes room for the spares has no shown source. 58% of
+       4,911 um² is 2,848.4 um², 1.3 counts 2,826.3 to 2,831.2 um², so 28.0
+       um² of spares need 6 to 11 um² back, and the hold buffers on branch
+       hops total only 7.1 um² and fix real violations.
+     - medium
+     - The figure is worked from 1.3's exact counted area (2,828.64 um²,
+       7.97 um² to give back). The source is the timing-driven placement's
+       own buffering, which 1.3 kept (66.0 um²); the base's placement keeps
+       none, and the routed tile counts 2,833.84 um² (57.70%) with the
+       spares, 22.8 um² given back against 1.3. No hold buffer was taken
+       out.
+     - Run record ``spare-build-1``; the spare check's utilization with
+       the spares counted.
+   * - S4
+     - Own checks that find spares by name break after a later change: a
+       change that uses ``spare_g07``'s flop and a NAND2 fails the floorplan
+       check for inputs not tied, while a scan check that sets the flop
+       apart by name passes it off every chain, and full scan is lost
+       unseen.
+     - medium
+     - The own checks tell a spare by its connections (inputs on a tie net,
+       outputs open). A used spare is held to every other cell's rules, and
+       the groups are counted by kind and place against the released spare
+       list.
+     - ``make check-spares-bad``: a used spare flop left off every chain
+       fails the scan flush and the spare check; a missing spare, a moved
+       spare and a missing group fail the spare check.
+   * - S5
+     - Spare names collide within a group: ``spare_<group>_<cell>`` names a
+       group's two NAND2xp5, two NOR2xp33 and two INVx2 alike, the database
+       refuses the second of each, and the group is incomplete.
+     - low
+     - Names carry the kind and an index (``spare_g07_nand2_1``).
+     - The spare check's group count (24 and 16 groups complete).
+   * - T1
+     - The section said the top's own cells sit in the control strip, but
+       525 stand in the channels east of it, 279 of them not clock, hold or
+       tie cells, and 111 of those are more than 16 um from every group (a
+       candidate buffer flop at 20.3 um, link buffers up to 460 um). The
+       spare check skips every cell east of the strip, so it passed.
+     - high
+     - The specification names the 525 channel cells by kind and module,
+       says that no group reaches them and that a change there is made at
+       the strip's cells that feed or read them or needs a new base. The
+       spare check prints their count beside the strip's rule. No group
+       goes into the channels, as the plan requires.
+     - The specification, Spare-cell base; the top's spare check.
+   * - T2
+     - The method for a later change stopped at the frozen check, and the
+       trial ran only frozen, placement and goals. Its configuration names
+       a GDS that nothing writes, and for a change of function the
+       equivalence checks would compare with the old netlist. The steps
+       left out the RTL patch, the new reference, the new views and the
+       top.
+     - high
+     - The method now starts from a patch on the base's sources and its
+       synthesis, and ends with a whole sign-off of the changed tile, new
+       views and the top's sign-off over them. The trial's make target adds
+       sign-off's slack check, and the specification says which steps the
+       trial went through and which checks did not run on it (no patch, no
+       GDS, so no equivalence, DRC, LVS or antenna check). A whole change
+       through every step is not shown.
+     - Run record ``spare-trial-1``; the specification, Spare-cell base.
+   * - T3
+     - The cited run record did not exist, so the column with 1.3's
+       settings and the trial's figures before the change had nothing
+       behind them.
+     - medium
+     - Run records ``spare-build-1`` and ``spare-trial-1`` give the report
+       lines. The trial's figures are stated as the slack lost, measured on
+       the base and on the trial with one script.
+     - Run records ``spare-build-1`` and ``spare-trial-1``.
+   * - T4
+     - The drop-in claim left out the Liberty views: the base's tile is
+       clocked 11.9 ps earlier than 1.3's in the views at SS (9.6 at TT,
+       9.0 at FF), more than the 10 ps within which a view must match.
+     - medium
+     - The specification says that the tile's views are new and that the
+       base is timed with its own. The own view check holds them within 10
+       ps of the routed tile (7.0 ps at SS).
+     - The own view check on the base's hand-off set.
+   * - T5
+     - The reach list was incomplete: the merge (66.1 ps) was marked as
+       reachable although a NOR2 or XOR2 needs about 80 ps, the top had no
+       list while its status counters have 54.6 ps, and a spare can sit up
+       to 1.9 um from its group's middle.
+     - medium
+     - The hand-off set gives each level's register groups against both
+       reaches (60 ps for a NAND2 or INV, 80 ps for a NOR2 or XOR2), and
+       the specification's table names the tile's lane stages 2, 4, 5 and
+       6, window lists and merge, and the top's status counters and result
+       path.
+     - ``dms_tile/spare_reach.txt`` and ``dms_top/spare_reach.txt`` of the
+       base's hand-off set.
+   * - T6
+     - Step 2 gave no rule for the clock branch of a new register: 2,765 of
+       the tile's 3,224 flops sit behind 22 gates, a register that loads in
+       every cycle needs the free clock, and the free clock's nearest sinks
+       are 20.9 and 21.4 um from groups 07 and 13. The trial's flop kept
+       its D input tied.
+     - medium
+     - The method says that a new register takes the clock of the registers
+       it works with, the free clock for one that loads in every cycle, and
+       that a longer clock wire is covered by the hold screen. A register
+       with a working D input was not tried; that stays open for the first
+       real change.
+     - The specification, Spare-cell base.
+   * - T7
+     - The requirements ask that every cell serve the function, and the
+       spares add none.
+     - medium
+     - The specification gives the reason: the spares serve a later change
+       of the function without new base layers, and they are listed,
+       counted and checked apart from the logic, about 1% of each level's
+       cell area.
+     - The specification, Spare-cell base.
+   * - T8
+     - The itemized area added up to 22.6 um² against the 22.8 um² given
+       back, and the trial's hold figure of 17.1 ps before the change was
+       the estimate that chose the hop.
+     - low
+     - The port buffers (0.2 um²) are named among the items, and the
+       trial's table lists the screened estimates as such.
+     - Run record ``spare-build-1``.
+   * - T9
+     - No bad input made the utilization rule fail, and none ran at the
+       top.
+     - low
+     - Three more bad inputs: the tile over 58% with the spares counted,
+       and at the top a spare missing and a group missing. Each fails the
+       spare check.
+     - ``make check-spares-bad``.
 
 The review also checked, and found to hold: that dist ≤ 2 is exactly deta ≤
 1 and fphi ≤ 1, with the phi fold (phi 0 and 575 are one step apart) and
@@ -751,3 +914,18 @@ recomputed from their paths; insertion and skew, which do not depend on the
 period; the failing endpoint counts; the SLVT shares against the 20% cap and
 the 25% limit; the power and IR-drop estimates; and the die areas,
 uncertainties, corners and shift period against the grade's limits.
+
+The review of the spare-cell base plan also checked, and found to hold: the
+group's row length and area; the tile's and the top's spare areas and worst
+distances (14.4 and 15.3 um); the power ceilings (4.900 and 62.28 mW)
+against the spares' leakage; one tie cell driving a group's inputs (about
+14 fF); and that sign-off's structure, constraint and equivalence checks
+read unloaded spares without an entry. The review of the section also
+checked, and found to hold: the group of 80 sites, 4.32 um and 1.1664 um²;
+the pitches and every group within 0.135 um of its point; the tile's reach
+of 14.34 um and the strip's of 15.04 um from the final DEFs; the area
+columns of 1.3 and the base against the stages' DEFs, and the hold buffers
+(575 and 549); the power goals; the tile's sign-off; the flow's constraint
+check, which leaves out exactly the 24 spare clock pins; the released spare
+lists against the hand-off lists; and the trial's nets, frozen result,
+timing and its chain of 807 flops.

@@ -336,3 +336,47 @@ enable is held at 1, so the gated registers go untimed. Our hand-off timing
 sets the gates' test enable pins to 0 in ``shift`` (the clock's arc through
 each gate then times the registers, as the open gate does), and an
 integrator's own run needs the same step.
+
+Spare-cell base
+---------------
+
+The spare-cell base is the recovered part of release 1.3 laid out again
+with groups of spare cells at both levels, so that a later change of
+function can be made in metal alone (see the specification, Spare-cell
+base). ``make views`` writes its hand-off set into ``build/handoff-spare/``,
+with the same files as the other sets and three more: ``dms_tile/spares.csv``
+and ``dms_top/spares.csv`` list every spare with its group, kind, cell, place
+and orientation, and ``dms_tile/spare_reach.txt`` gives the tile's register
+groups with their worst setup slack at SS and whether a spare gate can reach
+them.
+
+What the integrator keeps. Everything of 1.3 at the pins: the function in
+``func``, the clocks, the block's outline, pins, pin layers and order,
+supply pins and straps, resets, port budgets, register map, cycle counts,
+scan ports and chain count, and the tile's abstract outside its
+obstructions. A floorplan made for 1.3 takes the base unchanged.
+
+What changes. The netlists, parasitics, DEF, GDS and the tile's Liberty
+views are new. Each tile holds 24 groups (312 cells, 28.0 um²) and the
+control strip 16 (208 cells, 18.7 um²); none of them switches, so they add
+leakage alone. A metal-only change of a later release keeps every cell of
+this base in its place, and the integrator's floorplan, power grid and
+blockages stay as they are for it. The scan chains keep their ports, count and
+length (806 flops each in a tile) and are stitched as in 1.3, but on the
+base's own placement, so their order is new and test patterns must be
+generated for the base's netlists. The spare flops are on no chain. A later
+change that uses one lengthens a chain by a flop and turns its output's
+polarity, and its patterns are generated for that change's netlist.
+
+Power and timing. The block draws 59.810 mW at TT on the workload, against
+61.055 mW for 1.3, and each tile 4.698 mW against 4.804 mW. The static drop
+at the block's pins is 0.54% and 0.20% inside the tile. The tile's clock
+reaches its registers about 11 ps sooner at SS than in 1.3, which its new
+Liberty views carry, so the base is timed with its own views and not with
+1.3's. Sign-off gives +32.4 ps of setup at SS and +7.0 ps of hold at FF in
+the tile, +54.6 ps and +7.3 ps at the top, and flat timing of the block
++32.3 ps and +7.0 ps. Clock insertion from the ``clk`` pin is 421.3, 329.2
+and 281.1 ps at SS, TT and FF (budget 595 ps), the tiles' ``clk`` pins are
+reached in 201.5 to 220.4 ps at SS (245 ps), ``aclk`` in 400.0 ps (714 ps),
+and the block's skew is 39.8, 48.1 and 54.5 ps (100 ps). As for 1.3, the
+hand-off timing sets the clock gates' test enable pins to 0 in ``shift``.

@@ -966,6 +966,43 @@ upsized cells: 22.8 um² given back, which holds 57.70% with 14.8 um² to spare.
 tile, with 1.3's settings, came out 7.2 um² over 1.3 and the spares at
 placement.
 
+Budgets spent. The figures are those of the base's sign-off and own checks
+(run record ``spare-build-1``), beside release 1.3's:
+
+==============================  =============  ==================  ==================
+item                            limit          1.3                 spare-cell base
+==============================  =============  ==================  ==================
+tile setup at SS / hold at FF   0              +32.2 / +6.2 ps     +32.4 / +7.0 ps
+top setup at SS / hold at FF    0              +55.1 / +5.9 ps     +54.6 / +7.3 ps
+flat timing, setup at SS /      0              +28.3 / +5.9 ps     +32.3 / +7.0 ps
+hold at FF
+tile cells, utilization with    58%            2,804.9 um², 57.6%  2,810.1 um², 57.7%
+the spares
+tile insertion, SS / TT / FF    350 ps         220.8 / 163.0 /     208.7 / 152.9 /
+                                               132.4 ps            123.0 ps
+tile skew, SS / TT / FF         80 ps          13.5 / 11.4 /       10.7 / 8.0 /
+                                               11.0 ps             9.0 ps
+block insertion, SS / TT / FF   595 ps         434.7 / 341.1 /     421.3 / 329.2 /
+                                               292.0 ps            281.1 ps
+block skew, SS / TT / FF        100 ps         44.6 / 51.8 /       39.8 / 48.1 /
+                                               57.9 ps             54.5 ps
+``aclk`` insertion, SS          714 ps         401.5 ps            400.0 ps
+IR drop, tile / top             1.2% / 1.8%    0.21% / 0.55%       0.20% / 0.54%
+power at TT, tile / block       4.90 /         4.804 /             4.698 /
+                                62.28 mW       61.055 mW           59.810 mW
+SLVT share, tile / top          25%            0% / 0.7%           0% / 0.7%
+views against the routed tile   10 ps          7.0 ps              7.0 ps
+spares, tile / top              n/a            none                24 groups, 28.0
+                                                                   um² / 16 groups,
+                                                                   18.7 um²
+==============================  =============  ==================  ==================
+
+The base draws less than 1.3 at both levels: the tile has fewer buffers and
+a smaller tree, and its clock reaches the registers 11 ps sooner at SS, so
+the top's strip is balanced to an earlier arrival. The tile's leakage at
+TT is 0.0143 mW against 0.0147 mW in 1.3, spares included. The top's own
+cells grew from 1,541.1 to 1,565.3 um², of which 18.7 um² are the spares.
+
 What sign-off sees. The spares are cells with tied inputs and open outputs,
 and sign-off reads them as part of the netlist with no entry. The first
 placed spare tile went through sign-off's logic checks before any routing:
@@ -1015,8 +1052,9 @@ Every other group has 102 ps or more. A change in those groups must be
 timed before it is made, may take only the faster spares, or needs a new
 base. The hand-off set lists every group of each level with its worst
 slack (``dms_tile/spare_reach.txt``, ``dms_top/spare_reach.txt``). The
-figures hold for a group's farthest cell in the tile (14 um); in the strip
-a cell can be 16 um away, which adds a little wire.
+reach is worked for 14 um from a group's middle. A spare stands up to 1.9
+um from that middle and a cell of the strip up to 16 um, so a change at the
+far edge of a group's area is timed with the wire that it gets.
 
 A later change. A change in metal alone on this base is made as a stage
 script on a copy of the finished database, fill included, and checked with

@@ -249,6 +249,28 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,094 tile / 9,631 top own placed (recovered)
      - 2,804.9 / 1,541.1 (recovered)
 
+   * - `spare-build-1`_
+     - both, spare-cell base
+     - the recovered part laid out again with spare groups: 1.3's settings, then a timing-driven placement that keeps no buffers of its own; the second signed off at both levels
+     - +32.4 / +54.6
+     - 0
+     - +7.0 / +7.3 (FF)
+     - 0
+     - 0 (stock-only markers aside)
+     - 18,194 tile / 10,009 top own placed
+     - 2,810.1 (57.70% with spares and taps) / 1,565.3
+
+   * - `spare-trial-1`_
+     - dms_tile, spare-cell base
+     - a change in metal alone on a copy of the base tile: a spare NOR2 and INV on a live net and a spare flop on a chain, routed incrementally; frozen with base layers passes
+     - +32.4
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 router violations
+     - 18,194, none added
+     - 2,810.1
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -270,3 +292,5 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _power-breakdown-1: power-breakdown-1.rst
 .. _lp-build-1: lp-build-1.rst
 .. _release-1.3: release-1.3.rst
+.. _spare-build-1: spare-build-1.rst
+.. _spare-trial-1: spare-trial-1.rst
