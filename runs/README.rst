@@ -271,6 +271,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,194, none added
      - 2,810.1
 
+   * - `release-1.4`_
+     - both, releases 1.0 to 1.3 and the spare-cell base
+     - ``make release`` from an empty build folder, SIGNOFF PASS in all ten configurations with the release bars
+     - +32.4 / +54.6 (base)
+     - 0
+     - +7.0 / +7.3 (FF, base)
+     - 0
+     - 0 (stock-only markers aside)
+     - 18,194 tile / 10,009 top own placed (base)
+     - 2,810.1 / 1,565.3 (base)
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -294,3 +305,4 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _release-1.3: release-1.3.rst
 .. _spare-build-1: spare-build-1.rst
 .. _spare-trial-1: spare-trial-1.rst
+.. _release-1.4: release-1.4.rst
