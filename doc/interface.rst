@@ -101,7 +101,8 @@ address  name                access  reset       fields
 =======  ==================  ======  ==========  ======================================
 0x000    ``CTRL``            W       0           bit 0 PUSH: write 1 to request a push
                                                  of the settings
-0x004    ``STATUS``          R       0           bit 0 PUSH_BUSY
+0x004    ``STATUS``          R       0           bit 0 PUSH_BUSY, bit 1 FRAMING_ERROR
+                                                 (release 1.5 on, cleared by the read)
 0x010    ``WIN_LOW[0]``      RW      0x000000    23:0 lower m2 bound, inclusive
 0x014    ``WIN_HIGH[0]``     RW      0xFFFFFF    23:0 upper m2 bound, inclusive
 0x018    ``WIN_CTRL[0]``     RW      0           bit 0 ENABLE, bit 1 OPPOSITE
@@ -138,6 +139,28 @@ A counter shows its event at most four ``clk`` cycles after the event is
 seen at the pins. ``STATUS.PUSH_BUSY`` reads 1 from at most four ``clk``
 cycles after the handshake of the write to ``CTRL.PUSH``, and a push that
 waits for no other starts within 16 ``clk`` cycles of that handshake.
+
+``STATUS.FRAMING_ERROR`` (release 1.5 on) is sticky. It is set at the
+``clk`` edge at which ``FRAMING_ERRORS`` counts an ignored ``cand_first``,
+and it stays set until a read of ``STATUS`` takes its data, at the ``aclk``
+edge that ends the cycle in which ``s_axi_arready`` is high. That read
+returns the flag and clears it at the same edge. If a ``cand_first`` is
+counted at that very edge, the set wins: the read returns the flag as it
+was before the edge (0, if nothing had set it), and the flag reads 1 on the
+next read. Every read of ``STATUS`` clears the flag, a poll of
+``PUSH_BUSY`` included, so software that polls ``PUSH_BUSY`` must keep bit 1
+of each value that it reads, or read ``FRAMING_ERRORS`` instead. A core
+reset (``rst_n``) clears the flag at the same edge as the counters, and an
+AXI reset alone keeps it, since no read takes data while the AXI domain is
+in reset. The flag's register has no reset pin, so it is known only once a
+core reset has run, like every register of the core after power-up.
+
+For example, with the flag clear: a ``cand_first`` ignored at cycle t is
+counted in ``FRAMING_ERRORS`` within four cycles and sets the flag in the
+same cycle. Accepted crossings and further ignored ones leave it set. The
+next read of ``STATUS`` returns 0x2 (0x3 during a push) and clears it, and
+the read after that returns 0x0 unless another ``cand_first`` was ignored in
+between.
 
 Writes to the settings take effect in the tiles only through a push. A push
 takes a snapshot of 0x010 to 0x058 when it starts (see the specification's

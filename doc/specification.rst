@@ -123,6 +123,36 @@ window with ``WIN_LOW`` = 0 can see the rule. A sum of two squares is never
 3, so the lane tests for a set bit among bits 18 to 2 of ``dist``, which is
 dist > 2 for every distance that can occur.
 
+Duplicates of one charge. Two copies of one muon carry one charge. From
+release 1.5 on, a close pair is a duplicate only when both candidates have
+the same charge, and a close pair of opposite charge is two muons, which a
+window accepts again under its other rules::
+
+    duplicate = dist <= 2 and charge_a = charge_b
+
+The test stays on the valid flag into lane stage 3, and it uses the charge
+comparison that the lane registers at stage 2 for the windows' ``OPPOSITE``
+bit, so a pair is now kept into stage 3 when ``dist`` has a set bit among bits
+18 to 2 or the charges differ. Every other rule, the ranking, the words and
+the latency are those of 1.4. As before, only a window with ``WIN_LOW`` = 0
+can see the difference, since a close pair has m2 = 0. Some examples, each
+with both candidates valid and isolated and window 0 enabled with
+``WIN_LOW[0]`` = 0:
+
+================================  ======  ========  =================================
+pair (eta, phi, charge)           dist    1.4       1.5
+================================  ======  ========  =================================
+(100, 200, 0) and (100, 200, 0)   0       dropped   dropped
+(100, 200, 0) and (100, 200, 1)   0       dropped   accepted, ``OPPOSITE`` 0 or 1
+(100, 200, 1) and (101, 200, 0)   1       dropped   accepted, ``OPPOSITE`` 0 or 1
+(100, 575, 0) and (101, 0, 1)     2       dropped   accepted, across the phi fold
+(100, 575, 1) and (101, 0, 1)     2       dropped   dropped
+(100, 200, 0) and (102, 200, 1)   4       accepted  accepted
+================================  ======  ========  =================================
+
+An accepted close pair of opposite charge has m2 = 0, so it ranks by its
+pT sum among the window's other pairs like any pair with m2 = 0.
+
 Ranking. Each window keeps its best K accepted pairs. Pairs are ranked by the
 sum pt_a + pt_b, the larger first. On equal sums the pair with the lower index
 comes first, comparing the anchor index and then the partner index. As a
@@ -182,6 +212,17 @@ than 25 cycles after the last accepted one is ignored: it is counted in
 is sent for it. The first ``cand_first`` after a core reset is always
 accepted. Candidate words are read only on the twelve cycles that start at an
 accepted ``cand_first``. ``EVENT_COUNT`` counts accepted crossings.
+
+From release 1.5 on, ``STATUS.FRAMING_ERROR`` tells a monitor that a
+``cand_first`` was ignored since its last read of ``STATUS``. The flag is set
+at the ``clk`` edge at which ``FRAMING_ERRORS`` counts, and it is returned
+and cleared by a read of ``STATUS`` at the ``clk`` edge at which that read
+takes its data (the ``aclk`` edge that ends the ``s_axi_arready`` cycle).
+Where the set and a read's clear fall on one edge, the set wins: the read
+returns the flag as it was before that edge, and the flag is 1 after it, so
+no ignored ``cand_first`` is lost between two reads. A core reset clears the
+flag with the counters, and an AXI reset alone keeps it. The interface
+description gives the register and its timing.
 
 Structure
 ---------
@@ -393,7 +434,8 @@ reset                  effect
 =====================  ==================================================
 ``rst_n`` alone        The AXI side lowers READY first, as above.
                        Pipelines, lists, the buffer, the chain, status
-                       counters and the push engine clear, and the tiles
+                       counters, ``STATUS.FRAMING_ERROR`` (release 1.5
+                       on) and the push engine clear, and the tiles
                        return to the disabled settings. ``aclk`` keeps
                        running in phase. The register file, a pending
                        software request and the snapshot are kept. The
@@ -404,8 +446,9 @@ reset                  effect
                        new one.
 ``s_axi_aresetn``      The AXI handshake, the register file and the
 alone                  snapshot return to their defaults, and a running
-                       push is dropped. Crossings go on. The defaults are
-                       pushed after the reset.
+                       push is dropped. Crossings go on, and the status
+                       counters and ``STATUS.FRAMING_ERROR`` are kept.
+                       The defaults are pushed after the reset.
 both                   Once both are sampled low, the divider is held
                        until the core reset ends, with its phase cleared.
                        One push of the defaults follows, after both have
