@@ -285,6 +285,7 @@ include flow/grade.mk
 include flow/lp.mk
 include flow/spare.mk
 include flow/spare_trial.mk
+include flow/metal_base.mk
 include flow/metal.mk
 
 # ---------------------------------------------------------------------------------------
