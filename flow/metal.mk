@@ -42,3 +42,126 @@ $(METAL_TILE)/synth.sha: $(METAL_SOURCES)/applied FORCE
 $(METAL_TILE)/synth.v: $(METAL_TILE)/synth.sha
 	rm -rf $(METAL_TILE)/synth_stages
 	$(call synthesize,dms_tile,constraints/dms_tile.func.sdc,$(METAL_TILE),rst_n,,$(METAL_TILE_RTL))
+
+# One stage of a level, the released stage runner with the base's settings:
+# $(call metal_stage,BUILD,STAGE,INPUT,SCRIPT,RUNNER,CHECKS,ALLOW,STAMPED,SETTINGS,VIEWS)
+define metal_stage
+$(1)/$(2).sha: $(3) FORCE
+	$$(call stamp,$(3) $(8) $(4) flow/metal/lib.tcl scripts/base_digest.py $(LP_RUNNER) $(9),$$(value $(5)))
+
+$(1)/$(2).odb: export BUILD_DIR = $(1)
+$(1)/$(2).odb: export GRADE_STAGE = $(4)
+$(1)/$(2).odb: export GRADE_SETTINGS = $(patsubst %/,%,$(dir $(firstword $(9))))
+$(1)/$(2).odb: export TILE_VIEWS = $(10)
+$(1)/$(2).odb: $(1)/$(2).sha
+	$$(call $(5),$(LP_RUNNER),$(1)/$(2).log,$(6),$(7))
+	grep -E '^metal: ' $(1)/$(2).log
+endef
+
+.PHONY: tile-metal-final tile-metal-gds tile-metal-picture tile-metal-equivalence tile-metal-views
+
+tile-metal-final: $(METAL_TILE)/final.odb
+tile-metal-gds: $(METAL_TILE)/final.gds
+tile-metal-picture: $(METAL_TILE)/final.png
+tile-metal-equivalence: $(METAL_TILE)/equivalence/pass
+
+
+
+# The start: the released 1.4 tile, whose digest the stage checks before any edit
+$(METAL_TILE)/start.sha: $(SPARE_TILE)/final.odb FORCE
+	$(call stamp,$<)
+
+$(METAL_TILE)/start.odb: $(METAL_TILE)/start.sha
+	cp $(SPARE_TILE)/final.odb $@
+
+$(eval $(call metal_stage,$(METAL_TILE),final,$(METAL_TILE)/start.odb,flow/metal/tile.tcl,layout_stage_corners,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW),$(SPARE_TILE_STAMPED) flow/spare/dms_tile.base.txt,$(SPARE_TILE_SETTINGS),$(SPARE_VIEWS)))
+
+# GDS and picture, with the released cell layouts
+$(METAL_TILE)/gds.sha: $(METAL_TILE)/final.odb FORCE
+	$(call stamp,$(METAL_TILE)/final.def scripts/def2gds.py,$(TILE_GDS_VIEWS))
+
+$(METAL_TILE)/final.gds: $(METAL_TILE)/gds.sha
+	$(PYTHON_EXE) scripts/def2gds.py $(METAL_TILE)/final.def $@ $(TILE_GDS_VIEWS) > $(METAL_TILE)/gds.log 2>&1 || { tail -5 $(METAL_TILE)/gds.log; exit 1; }
+	cat $(METAL_TILE)/gds.log
+
+$(METAL_TILE)/picture.sha: $(METAL_TILE)/final.gds FORCE
+	$(call stamp,$< scripts/layout_picture.py)
+
+$(METAL_TILE)/final.png: $(METAL_TILE)/picture.sha
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(METAL_TILE)/final.gds $@
+
+# The changed netlist against the patched RTL
+$(METAL_TILE)/equivalence.sha: $(METAL_TILE)/final.odb $(METAL_TILE)/synth.v FORCE
+	$(call stamp,$(METAL_TILE)/final.odb $(METAL_TILE)/synth.v $(METAL_TILE_RTL) $(EQUIVALENCE_SCRIPTS),$(value equivalence))
+
+$(METAL_TILE)/equivalence/pass: $(METAL_TILE)/equivalence.sha
+	$(call equivalence,dms_tile,$(METAL_TILE)/final.odb,$(METAL_TILE)/synth_stages,$(METAL_TILE)/equivalence,$(METAL_TILE_RTL),rst_n)
+	touch $@
+
+# Views of the changed tile, written as the released ones
+METAL_VIEW_FILES := $(METAL_VIEWS)/dms_tile.lef $(foreach corner,$(VIEW_CORNERS),$(METAL_VIEWS)/dms_tile.$(corner).lib)
+
+$(eval $(call tile_view_rules,$(METAL_VIEWS),$(METAL_TILE)/final.odb,$(METAL_TILE)/final.spef,1))
+tile-metal-views: $(METAL_VIEW_FILES)
+$(METAL_TILE)/final.odb: private LAYOUT_THREADS := 4
+
+# ---------------------------------------------------------------------------------------
+# The top
+# ---------------------------------------------------------------------------------------
+
+.PHONY: top-metal-synth top-metal-final top-metal-gds top-metal-picture metal
+
+METAL_TOP_VIEWS := $(METAL_VIEWS)/dms_tile.lef $(METAL_VIEWS)/dms_tile.ss.lib
+METAL_TOP_CORNER_VIEWS := $(METAL_TOP_VIEWS) $(METAL_VIEWS)/dms_tile.ff.lib
+
+top-metal-synth: $(METAL_TOP)/synth.v
+top-metal-final: $(METAL_TOP)/final.odb
+top-metal-gds: $(METAL_TOP)/final.gds
+top-metal-picture: $(METAL_TOP)/final.png
+
+# The patched top, with the changed tile as a black box timed by its slow view
+$(METAL_TOP)/synth.sha: $(METAL_SOURCES)/applied $(METAL_TOP_VIEWS) FORCE
+	$(call stamp,$(METAL_TOP_RTL) $(TOP_SDC) $(METAL_TOP_VIEWS) tools/synth_top.tcl tools/top.mk tools/tools.mk)
+
+$(METAL_TOP)/synth.v: $(METAL_TOP)/synth.sha
+	rm -rf $(METAL_TOP)/synth_stages
+	$(call synthesize_with_block,dms_top,constraints/dms_top.func.sdc,$(METAL_TOP),rst_n s_axi_aresetn,$(METAL_VIEWS)/dms_tile.lef,$(METAL_VIEWS)/dms_tile.ss.lib,$(METAL_TOP_RTL))
+
+# The start: the released 1.4 top, timed over the changed tile's views
+$(METAL_TOP)/start.sha: $(SPARE_TOP)/final.odb FORCE
+	$(call stamp,$<)
+
+$(METAL_TOP)/start.odb: $(METAL_TOP)/start.sha
+	cp $(SPARE_TOP)/final.odb $@
+
+$(eval $(call metal_stage,$(METAL_TOP),final,$(METAL_TOP)/start.odb,flow/metal/top.tcl,top_layout_stage_corners,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW),$(SPARE_TOP_STAMPED) $(METAL_TOP_CORNER_VIEWS) flow/spare/dms_top.base.txt,$(SPARE_TOP_SETTINGS),$(METAL_VIEWS)))
+
+$(METAL_TOP)/final.odb: private LAYOUT_THREADS := 4
+
+# GDS: the top's own cells, and the changed tile's GDS in the tiles' place
+METAL_TOP_GDS_VIEWS := --tech $(KIT)/KLayout/asap7.lyt \
+	--lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(METAL_VIEWS)/dms_tile.lef) \
+	--cells $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(METAL_TOP)/gds.sha: $(METAL_TOP)/final.odb $(METAL_TILE)/final.gds FORCE
+	$(call stamp,$(METAL_TOP)/final.def $(METAL_VIEWS)/dms_tile.lef $(METAL_TILE)/final.gds scripts/def2gds.py scripts/merge_gds.py,$(METAL_TOP_GDS_VIEWS))
+
+$(METAL_TOP)/final.gds: $(METAL_TOP)/gds.sha
+	$(PYTHON_EXE) scripts/def2gds.py $(METAL_TOP)/final.def $(METAL_TOP)/own.gds $(METAL_TOP_GDS_VIEWS) > $(METAL_TOP)/gds.log 2>&1 || { tail -5 $(METAL_TOP)/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/merge_gds.py $(METAL_TOP)/own.gds $@ --blocks $(METAL_TILE)/final.gds >> $(METAL_TOP)/gds.log 2>&1 || { tail -5 $(METAL_TOP)/gds.log; exit 1; }
+	grep -E '^(def2gds|merge_gds):' $(METAL_TOP)/gds.log
+
+$(METAL_TOP)/picture.sha: $(METAL_TOP)/final.gds FORCE
+	$(call stamp,$< scripts/layout_picture.py)
+
+$(METAL_TOP)/final.png: $(METAL_TOP)/picture.sha
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(METAL_TOP)/final.gds $@
+
+# Everything of release 1.5 that sign-off reads
+metal: tile-metal-gds tile-metal-views top-metal-synth top-metal-final top-metal-gds
+
+# The status counters' slack with the flag's load, timed on the released top before the change
+$(eval $(call metal_stage,$(METAL_TOP),load,$(METAL_TOP)/start.odb,flow/metal/top_load.tcl,top_layout_stage,clocked timed,,$(SPARE_TOP_STAMPED) $(METAL_TOP_VIEWS) flow/spare/dms_top.base.txt $(SPARE_TOP)/final.spef,$(SPARE_TOP_SETTINGS),$(METAL_VIEWS)))
+
+$(METAL_TOP)/load.odb: private LAYOUT_THREADS := 4
+$(METAL_TOP)/final.sha: $(METAL_TOP)/load.odb
