@@ -1160,3 +1160,93 @@ chain 1 807 flops long and turned its output's polarity, which a test
 program of such a change must expect. The trial made no GDS and no patch,
 so no equivalence, DRC, LVS or antenna check ran on it, and its flop holds
 no working value. It does not ship.
+
+Metal-only change (release 1.5)
+-------------------------------
+
+Release 1.5 is the first change of function made on the spare-cell base, in
+the metal layers alone, at both levels. It changes two rules, given in the
+sections above: a close pair is a duplicate only when both candidates have
+the same charge (Pairs, "Duplicates of one charge"), and ``STATUS`` gains
+bit 1, ``FRAMING_ERROR`` (Framing, and the interface description). Every
+other rule, register, pin, port budget and cycle count is 1.4's. The change
+is an ECO: the 1.4 sources, scripts and configurations are unchanged, the
+RTL, model and bench changes are patches in ``eco/metal/`` that make applies
+to a copy of the base's sources, and the layouts are the released 1.4
+databases changed by stage scripts in ``flow/metal/``. The levels are
+``dms_tile_metal`` and ``dms_top_metal``.
+
+The base. Each stage opens the released 1.4 database of its level, writes it
+as a DEF and compares a digest of every instance (name, cell, place and
+orientation, fill, taps and spares included) with the one committed beside
+the spare lists (``flow/spare/dms_tile.base.txt`` and
+``dms_top.base.txt``). A start that differs stops the stage before any edit.
+Sign-off's ``frozen`` check then keeps ``base_layers``, ports, pins, pin
+order and outline against the same databases.
+
+Tile. The RTL change is one term: the valid flag into lane stage 3 needs
+``dist`` > 2 or ``stage2_opposite``. In the base netlist, the flag's next
+state is an OR4 of the isolation miss, the duplicate term (an AND5 over the
+inverted bits 18 to 2 of ``stage2_dist``), the inverted stage 2 flag and the
+reset, inverted into the register's D. Each lane takes a spare NAND2 and INV
+of group 17 into the duplicate term, so that it holds only while the
+inverted ``stage2_opposite`` (the register's QN) is high too::
+
+    duplicate' = not (not (duplicate and not stage2_opposite))
+
+=====  ===========  ===========  ======================  ========================
+lane   OR4          duplicate    ``stage2_opposite`` QN  spares
+=====  ===========  ===========  ======================  ========================
+0      ``_29429_``  ``_16155_``  ``_03220_``             group 17 NAND2 2, INV 2
+1      ``_19862_``  ``_06031_``  ``_03219_``             group 17 NAND2 1, INV 1
+=====  ===========  ===========  ======================  ========================
+
+Group 17 is the nearest with both kinds free: its NAND2s stand 16.6 and 19.3
+um from the AND5s and its INVs 13 um from the OR4s. Nine nets were routed
+again: the four that a pin left or joined, the four new outputs and the
+group's tie net. The new paths have 571 ps of setup slack at SS and 47 ps of
+hold slack at FF, so the stage 3 endpoints' slack of 102 ps or more was
+never at stake.
+
+Top. The flag is one register on ``clk`` with no reset pin, so the core
+reset clears it through D. In the patched RTL it sits in ``u_status``, set
+from the registered framing increment (``increments_sampled``) and cleared
+by ``status_read``, which is the AXI slave's ``read_taken`` (``read_ready``
+and not in AXI reset), the register file's ``status_selected`` (the
+``STATUS`` address decoded from ``read_address``) and ``axi_phase``, the
+``clk`` cycle before an ``aclk`` edge. The flag is read as bit 1 of the
+``STATUS`` word. As gates, with F the flag and every register's QN its
+inverse::
+
+    read_taken     = NOR2(~read_ready, ~axi_reset_n)
+    status         = INV(NAND2(decode_low, decode_high))
+    taken_status_n = NAND2(status, read_taken)
+    clear          = NOR2(taken_status_n, ~axi_phase)
+    held           = OAI21(~F, clear, ~set)  = set or (F and not clear)
+    D(F)           = NOR2(~core_reset_n, INV(held))
+    rdata_next[1]  = OAI21(~F, taken_status_n, INV(rdata_next[1] of 1.4))
+                   = rdata_next[1] of 1.4, or F and status and read_taken
+
+The read term carries ``read_taken`` so that ``RDATA[1]`` keeps its value
+outside a read and clears in AXI reset, as the register's other inputs do.
+The flop and seven gates come from group 07, 4 to 8 um from the framing
+increment's register, and a NOR2, OAI21 and INV from group 08 (17 um), since
+group 07 has one OAI21 and two NOR2s.
+
+The status counters had 54.6 ps of setup slack at SS in 1.4, below the 60 ps
+reach of a spare gate, so the stage first times the load that the flag adds
+to the framing increment on the released layout and parasitics: 51.0 ps
+through that net, and 38.0 ps with the OAI21's input and 8 um of wire added
+as a lumped load. After routing, the same path has 42.0 ps.
+
+The flop is clocked from the free ``clk`` branch, since it loads in every
+cycle, by its leaf net nearest to it (``clknet_leaf_26_clock_strip_free_net``).
+It joins a chain between two neighbours on that branch that share a scan
+enable net. The stage tries pairs in order of distance, connects the pins,
+times both new shift hops for hold at FF on placement estimates with a
+margin of 10 ps, and takes the first pair that meets it. The first pair,
+``u_cfg_sender.snapshot[46]`` and ``snapshot[48]``, 5.7 um of span, gave 22.5
+and 12.6 ps, so no HB1xp67 was needed. 24 nets were touched and 13 of them
+had their wires taken off and laid again: the nine that pins left or joined
+(among them the clock leaf, the scan enable net and the first neighbour's
+QN), and the groups' tie nets, with 11 new nets.
