@@ -72,6 +72,34 @@ cd "$$(realpath $(4))" && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail
 grep -E 'Verdict' $(4)/eqcheck.log
 endef
 
+# The same for a synthesized netlist: $(call equivalence_netlist,TOP,NETLIST,STAGES_DIR,WORK,SOURCES,RESETS)
+define equivalence_netlist
+rm -rf $(4) && mkdir -p $(4)/reference $(4)/netlist
+gatesyn ref --top $(1) $(addprefix --lib ,$(KIT_LIBS)) --remove-port scan_out -o $(4)/reference/ref.v --findings $(4)/reference/findings.txt $(5) > $(4)/reference.log 2>&1
+SYNTH_NETLIST=$(2) SYNTH_TOP=$(1) STAGE_NETLIST=$(4)/netlist/netlist.v laypnr -no_splash -exit tools/eqcheck_netlist.tcl > $(4)/netlist.log 2>&1
+cp -r $(3) $(4)/stages
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['reference/ref.v', 'reference/ref.v.boxes']" \
+  "  - ['netlist/netlist.v', 'reference/ref.v.boxes']" \
+  "verilog_design1_top: '$(1)'" \
+  "verilog_design2_top: '$(1)'" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(KIT_LIBS)))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk']" \
+  "constants: {scan_en: 0}" \
+  "reset: {$(subst @,: ,$(subst $(space),$(comma) ,$(strip $(foreach reset,$(6),$(reset)@0))))}" \
+  "reset_cycles: $(EQCHECK_RESET_CYCLES)" \
+  "hints: ['stages']" \
+  "budget_wall_s: $(EQCHECK_BUDGET_S)" \
+  "threads: $(LAYOUT_THREADS)" \
+  "report_json: 'report.json'" > $(4)/job.yaml
+cd "$$(realpath $(4))" && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+grep -E 'Verdict' $(4)/eqcheck.log
+endef
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
