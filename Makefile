@@ -356,13 +356,14 @@ HANDOFF_TOP := $(TOP)
 HANDOFF_VIEWS := $(VIEWS)
 
 .PHONY: views handoff-set
-views: tile-gds top-gds tile-views eco fast lp spare
+views: tile-gds top-gds tile-views eco fast lp spare metal
 	$(MAKE) handoff-set
 	$(MAKE) handoff-set HANDOFF=build/handoff-1.1 HANDOFF_TILE=$(TILE_ECO) HANDOFF_TOP=$(TOP_ECO) HANDOFF_VIEWS=$(ECO_VIEWS)
 	python3 scripts/compare_views.py build/handoff/dms_tile build/handoff-1.1/dms_tile | tee build/handoff-1.1/view_changes.txt
 	$(MAKE) handoff-fast
 	$(MAKE) handoff-lp
 	$(MAKE) handoff-spare
+	$(MAKE) handoff-metal
 
 # The 0.9 ns grade's set. Its tile is a drop-in for 1.1's: the abstract outside its
 # obstructions, which gain the SLVT implant layers, must equal the 1.1 abstract line for line.
@@ -405,6 +406,18 @@ handoff-spare: spare tile-lp-views
 	diff <(sed '/^  OBS/,/^  END/d' $(LP_VIEWS)/dms_tile.lef) <(sed '/^  OBS/,/^  END/d' build/handoff-spare/dms_tile/dms_tile.lef) \
 	  > build/handoff-spare/lef_changes.txt && echo "handoff-spare: the tile's abstract equals 1.3's but for its obstructions" \
 	  || { head -20 build/handoff-spare/lef_changes.txt; echo "handoff-spare: the tile's abstract differs from 1.3's"; exit 1; }
+
+# Release 1.5's set. Its tile is a drop-in for 1.4's: the abstract outside its obstructions
+# must equal the 1.4 abstract line for line. Its spare lists show the spares in use.
+.PHONY: handoff-metal
+handoff-metal: metal tile-spare-views
+	$(MAKE) handoff-set HANDOFF=build/handoff-1.5 HANDOFF_TILE=$(METAL_TILE) HANDOFF_TOP=$(METAL_TOP) HANDOFF_VIEWS=$(METAL_VIEWS) HANDOFF_TIMER=sta_session \
+	  HANDOFF_TIMING_SCRIPT=scripts/handoff_timing_sta.tcl
+	$(call spare_list,$(METAL_TILE)/final.def,build/handoff-1.5/dms_tile/spares.csv,build/handoff-1.5/logs/dms_tile.spares.log)
+	$(call spare_list,$(METAL_TOP)/final.def,build/handoff-1.5/dms_top/spares.csv,build/handoff-1.5/logs/dms_top.spares.log,$(METAL_VIEWS)/dms_tile.lef)
+	diff <(sed '/^  OBS/,/^  END/d' $(SPARE_VIEWS)/dms_tile.lef) <(sed '/^  OBS/,/^  END/d' build/handoff-1.5/dms_tile/dms_tile.lef) \
+	  > build/handoff-1.5/lef_changes.txt && echo "handoff-metal: the tile's abstract equals 1.4's but for its obstructions" \
+	  || { head -20 build/handoff-1.5/lef_changes.txt; echo "handoff-metal: the tile's abstract differs from 1.4's"; exit 1; }
 
 handoff-set:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dms_tile $(HANDOFF)/dms_top $(HANDOFF)/logs
@@ -469,6 +482,10 @@ signoff: views
 	$(MAKE) signoff-top-spare
 	$(MAKE) -k own-checks-spare
 	$(MAKE) echo-bench-spare
+	$(MAKE) signoff-tile-metal
+	$(MAKE) signoff-top-metal
+	$(MAKE) -k own-checks-metal
+	$(MAKE) echo-bench-metal
 
 SIGNOFF_FLAGS :=
 SIGNOFF_VERDICTS := PASS|OPEN
@@ -481,6 +498,8 @@ SIGNOFF_JOBS_dms_tile_lp := 7
 SIGNOFF_JOBS_dms_top_lp := 7
 SIGNOFF_JOBS_dms_tile_spare := 15
 SIGNOFF_JOBS_dms_top_spare := 15
+SIGNOFF_JOBS_dms_tile_metal := 15
+SIGNOFF_JOBS_dms_top_metal := 15
 
 # $(call signoff_run,CONFIGURATION)
 define signoff_run
@@ -556,6 +575,25 @@ own-checks-spare:
 echo-bench-spare: lp-sources
 	$(MAKE) echo-bench ECHO_BENCH_DIR=build/echo-spare RTL_FILES="$(addprefix $(LP_SOURCES)/,$(RTL_FILES))" \
 	  ECHO_BENCH_FILES="$(addprefix $(LP_SOURCES)/,$(ECHO_BENCH_FILES))"
+
+# Release 1.5
+.PHONY: signoff-tile-metal signoff-top-metal own-checks-metal echo-bench-metal
+
+signoff-tile-metal:
+	$(call signoff_run,dms_tile_metal)
+
+signoff-top-metal:
+	$(call signoff_run,dms_top_metal)
+
+# Its own checks read its hand-off set and its sign-off runs, with the spare rules, which
+# hold the used spares to every other cell's; its echo bench runs the changed sources.
+own-checks-metal:
+	$(MAKE) -k own-checks CHECKS=build/checks-1.5 CHECK_HANDOFF=build/handoff-1.5 CHECK_SPARES=1 \
+	  CHECK_TILE_SIGNOFF=build/signoff/dms_tile_metal CHECK_TOP_SIGNOFF=build/signoff/dms_top_metal
+
+echo-bench-metal: metal-sources
+	$(MAKE) echo-bench ECHO_BENCH_DIR=build/echo-1.5 RTL_FILES="$(addprefix $(METAL_SOURCES)/,$(RTL_FILES))" \
+	  ECHO_BENCH_FILES="$(addprefix $(METAL_SOURCES)/,$(ECHO_BENCH_FILES))"
 
 # The own checks and the echo bench of release 1.1 read its hand-off set, its sign-off runs
 # and its patched sources.

@@ -165,3 +165,14 @@ $(eval $(call metal_stage,$(METAL_TOP),load,$(METAL_TOP)/start.odb,flow/metal/to
 
 $(METAL_TOP)/load.odb: private LAYOUT_THREADS := 4
 $(METAL_TOP)/final.sha: $(METAL_TOP)/load.odb
+
+# The patched tile's synthesized netlist against the patched RTL, for CI
+.PHONY: tile-metal-synth-equivalence
+tile-metal-synth-equivalence: $(METAL_TILE)/synth-equivalence/pass
+
+$(METAL_TILE)/synth-equivalence.sha: $(METAL_TILE)/synth.v FORCE
+	$(call stamp,$(METAL_TILE)/synth.v $(METAL_TILE_RTL) tools/eqcheck_netlist.tcl,$(value equivalence_netlist))
+
+$(METAL_TILE)/synth-equivalence/pass: $(METAL_TILE)/synth-equivalence.sha
+	$(call equivalence_netlist,dms_tile,$(METAL_TILE)/synth.v,$(METAL_TILE)/synth_stages,$(METAL_TILE)/synth-equivalence,$(METAL_TILE_RTL),rst_n)
+	touch $@
