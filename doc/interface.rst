@@ -84,8 +84,14 @@ every word.
 From release 1.1 on, no window accepts a duplicate, a pair of two candidates
 within one step in eta and in phi (cone distance at most 2). Such a pair has
 m2 = 0, so only windows with ``WIN_LOW`` = 0 are affected. Release 1.0
-accepts duplicates like any other pair. The two releases have the same pins,
-registers and ``ID`` value, so software cannot tell them apart by a read. A core reset drops every result still in flight. The outputs
+accepts duplicates like any other pair. From release 1.5 on, a close pair is
+a duplicate only when both candidates have the same charge, so a close pair
+of opposite charge, for example (100, 200, 0) and (100, 200, 1), is accepted
+again by a window with ``WIN_LOW`` = 0 under its other rules. The releases
+have the same pins, registers and ``ID`` value, so software cannot tell them
+apart by a read. On releases before 1.5, ``STATUS`` bit 1 always reads 0.
+
+A core reset drops every result still in flight. The outputs
 are zero from the third cycle after the edge that first samples ``rst_n``
 low at the latest, until the first result after the reset.
 
@@ -102,7 +108,8 @@ address  name                access  reset       fields
 0x000    ``CTRL``            W       0           bit 0 PUSH: write 1 to request a push
                                                  of the settings
 0x004    ``STATUS``          R       0           bit 0 PUSH_BUSY, bit 1 FRAMING_ERROR
-                                                 (release 1.5 on, cleared by the read)
+                                                 (release 1.5 on): cleared by every
+                                                 read, reset by ``rst_n`` alone
 0x010    ``WIN_LOW[0]``      RW      0x000000    23:0 lower m2 bound, inclusive
 0x014    ``WIN_HIGH[0]``     RW      0xFFFFFF    23:0 upper m2 bound, inclusive
 0x018    ``WIN_CTRL[0]``     RW      0           bit 0 ENABLE, bit 1 OPPOSITE
@@ -154,6 +161,15 @@ reset (``rst_n``) clears the flag at the same edge as the counters, and an
 AXI reset alone keeps it, since no read takes data while the AXI domain is
 in reset. The flag's register has no reset pin, so it is known only once a
 core reset has run, like every register of the core after power-up.
+
+The read clears the flag when it takes its data, not when the master takes
+the response. An AXI reset that drops an owed R response (``s_axi_rvalid``
+high, ``s_axi_rready`` low) therefore loses a flag that the response
+carried. Software that polls ``PUSH_BUSY`` must mask ``STATUS`` to bit 0,
+since bit 1 can be set again between two polls, and a debugger's read of
+``STATUS`` clears the flag too. Where a framing fault must not be missed
+across an AXI reset, or on a part of an earlier release, software compares
+``FRAMING_ERRORS`` with the value it last read.
 
 For example, with the flag clear: a ``cand_first`` ignored at cycle t is
 counted in ``FRAMING_ERRORS`` within four cycles and sets the flag in the
@@ -268,4 +284,8 @@ Scan
 
 With ``scan_en`` high, every register of the block shifts on ``clk``, in four
 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains invert from one
-flop to the next. ``scan_en`` must be low in functional operation.
+flop to the next. ``scan_en`` must be low in functional operation. From
+release 1.5 on, chain 0 holds one more flop, the ``FRAMING_ERROR`` register,
+in the control strip between ``u_cfg_sender.snapshot[46]`` and
+``snapshot[48]``, so chain 0 is 10,250 flops long and gives the pattern as
+sent, and test patterns of earlier releases do not apply to it.

@@ -150,8 +150,8 @@ pair (eta, phi, charge)           dist    1.4       1.5
 (100, 200, 0) and (102, 200, 1)   4       accepted  accepted
 ================================  ======  ========  =================================
 
-An accepted close pair of opposite charge has m2 = 0, so it ranks by its
-pT sum among the window's other pairs like any pair with m2 = 0.
+An accepted close pair of opposite charge has m2 = 0 and ranks by its pT
+sum and indices like every other pair.
 
 Ranking. Each window keeps its best K accepted pairs. Pairs are ranked by the
 sum pt_a + pt_b, the larger first. On equal sums the pair with the lower index
@@ -1164,12 +1164,14 @@ no working value. It does not ship.
 Metal-only change (release 1.5)
 -------------------------------
 
-Release 1.5 is the first change of function made on the spare-cell base, in
+Release 1.5 is the first change of function made on the spare-cell base
+(release 1.4), in
 the metal layers alone, at both levels. It changes two rules, given in the
 sections above: a close pair is a duplicate only when both candidates have
 the same charge (Pairs, "Duplicates of one charge"), and ``STATUS`` gains
 bit 1, ``FRAMING_ERROR`` (Framing, and the interface description). Every
-other rule, register, pin, port budget and cycle count is 1.4's. The change
+other rule, register, pin, port budget and cycle count is 1.4's, and so is
+``ID``. The one flop that the change adds lengthens a scan chain (below). The change
 is an ECO: the 1.4 sources, scripts and configurations are unchanged, the
 RTL, model and bench changes are patches in ``eco/metal/`` that make applies
 to a copy of the base's sources, and the layouts are the released 1.4
@@ -1233,11 +1235,16 @@ The flop and seven gates come from group 07, 4 to 8 um from the framing
 increment's register, and a NOR2, OAI21 and INV from group 08 (17 um), since
 group 07 has one OAI21 and two NOR2s.
 
-The status counters had 54.6 ps of setup slack at SS in 1.4, below the 60 ps
-reach of a spare gate, so the stage first times the load that the flag adds
-to the framing increment on the released layout and parasitics: 51.0 ps
-through that net, and 38.0 ps with the OAI21's input and 8 um of wire added
-as a lumped load. After routing, the same path has 42.0 ps.
+The status counters had 54.6 ps of setup slack at SS in 1.4 by sign-off's
+timer, below the 60 ps reach of a spare gate, so a stage of its own first
+times the load that the flag adds to the framing increment on the released
+layout and parasitics, with the layout flow's timer: 51.0 ps through that
+net, and 38.0 ps with the OAI21's input and 8 um of wire added as a lumped
+load. The change goes on only while that estimate leaves 10 ps, the
+flow's margin of 5 ps twice over. After routing, the same path has 42.0 ps
+by the same timer and is the top's worst ``clk`` path in the flow's
+timing, 4.7 ps below the base's worst (46.7 ps, the ``ECHO_ERRORS``
+counter). Sign-off's figures follow below.
 
 The flop is clocked from the free ``clk`` branch, since it loads in every
 cycle, by its leaf net nearest to it (``clknet_leaf_26_clock_strip_free_net``).
@@ -1247,6 +1254,12 @@ times both new shift hops for hold at FF on placement estimates with a
 margin of 10 ps, and takes the first pair that meets it. The first pair,
 ``u_cfg_sender.snapshot[46]`` and ``snapshot[48]``, 5.7 um of span, gave 22.5
 and 12.6 ps, so no HB1xp67 was needed. 24 nets were touched and 13 of them
-had their wires taken off and laid again: the nine that pins left or joined
-(among them the clock leaf, the scan enable net and the first neighbour's
-QN), and the groups' tie nets, with 11 new nets.
+had their wires taken off and laid again: the eleven that pins left or
+joined (among them the clock leaf, the scan enable net and the first
+neighbour's QN) and the two groups' tie nets, with 11 new nets.
+
+The flop lengthens the top's part of chain 0 from 577 to 578 flops, so chain
+0 is 10,250 flops long (12 tiles of 806 and the strip's 578), and its
+``scan_out`` gives the pattern as sent where 1.4's inverted it. The order is
+1.4's with the flag between ``snapshot[46]`` and ``snapshot[48]``. Test
+patterns of 1.4 do not apply to chain 0.

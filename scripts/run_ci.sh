@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks in four lanes of five jobs on the machine's 15 cores; every step runs, and
+# Landing checks in five lanes of five jobs on the machine's 15 cores; every step runs, and
 # any failure fails the whole.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -41,12 +41,13 @@ locked_make() {
 rm -rf build/ci
 mkdir -p build/ci
 start=$SECONDS
-steps=(eco-sources lp-sources top-function top-eco-function grade-top-design grade-tile-design lp-top-design tile-function tile-eco-function echo-bench tile-layout tile-early top-synthesis top-early grade-tile-layout grade-tile-early grade-top-synthesis grade-top-early lp-tile-layout lp-tile-early lp-top-synthesis lp-top-early lp-tile-function echo-bench-lp spare-tile-design spare-top-design spare-tile-layout spare-tile-early spare-top-synthesis spare-top-early)
+steps=(eco-sources lp-sources top-function top-eco-function grade-top-design grade-tile-design lp-top-design tile-function tile-eco-function echo-bench tile-layout tile-early top-synthesis top-early grade-tile-layout grade-tile-early grade-top-synthesis grade-top-early lp-tile-layout lp-tile-early lp-top-synthesis lp-top-early lp-tile-function echo-bench-lp spare-tile-design spare-top-design spare-tile-layout spare-tile-early spare-top-synthesis spare-top-early metal-sources metal-top-function metal-tile-design metal-top-design metal-tile-proof metal-tile-early metal-top-synthesis metal-top-early metal-tile-function)
 
 # The release 1.1 sources, a copy with the patches of eco/ applied, which its checks read, and
 # the power recovery's, a copy of those with lp/rtl.patch applied
 step eco-sources make eco-sources
 step lp-sources make lp-sources
+step metal-sources make metal-sources
 
 # Lanes 1 and 2, on five jobs each: the top's function checks of releases 1.0 and 1.1, whose
 # mutants take longest
@@ -82,7 +83,22 @@ lanes="$lanes $!"
   step spare-tile-layout locked_make tile-spare-ci
   step spare-tile-early signoff_partial 5 build/signoff/ci-tile-spare-early signoff/dms_tile_spare.toml --early build/dms_tile_spare/global.def
   step spare-top-synthesis locked_make top-spare-synth tile-spare-views
-  step spare-top-early signoff_partial 5 build/signoff/ci-top-spare-early signoff/dms_top_spare.toml --early build/dms_top_spare/synth.v ) &
+  step spare-top-early signoff_partial 5 build/signoff/ci-top-spare-early signoff/dms_top_spare.toml --early build/dms_top_spare/synth.v
+  # Release 1.5 on the same lane: the lock and design checks of both levels, the proof of the
+  # patched tile's synthesized netlist, the early run of each level on its synthesized netlist
+  # (the top's over the views of the tile changed in metal on the rebuilt base), and the
+  # tile's function checks on the changed sources
+  step metal-tile-design signoff_partial 5 build/signoff/ci-tile-metal-design signoff/dms_tile_metal.toml --only lock,design
+  step metal-top-design signoff_partial 5 build/signoff/ci-top-metal-design signoff/dms_top_metal.toml --only lock,design
+  step metal-tile-proof locked_make tile-metal-synth-equivalence
+  step metal-tile-early signoff_partial 5 build/signoff/ci-tile-metal-early signoff/dms_tile_metal.toml --early build/dms_tile_metal/synth.v
+  step metal-top-synthesis locked_make top-metal-synth
+  step metal-top-early signoff_partial 5 build/signoff/ci-top-metal-early signoff/dms_top_metal.toml --early build/dms_top_metal/synth.v
+  step metal-tile-function signoff_partial 5 build/signoff/ci-tile-metal-function signoff/dms_tile_metal.toml --only bench,coverage,mutants ) &
+lanes="$lanes $!"
+
+# Lane 5: the top's function checks of release 1.5, whose bench and mutants cover both rules
+( step metal-top-function signoff_partial 5 build/signoff/ci-top-metal-function signoff/dms_top_metal.toml --only bench,coverage,mutants ) &
 lanes="$lanes $!"
 
 # Lane 3, also on five jobs: the tile's function checks of both releases and the echo
