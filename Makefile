@@ -415,6 +415,16 @@ handoff-metal: metal tile-spare-views
 	  HANDOFF_TIMING_SCRIPT=scripts/handoff_timing_sta.tcl
 	$(call spare_list,$(METAL_TILE)/final.def,build/handoff-1.5/dms_tile/spares.csv,build/handoff-1.5/logs/dms_tile.spares.log)
 	$(call spare_list,$(METAL_TOP)/final.def,build/handoff-1.5/dms_top/spares.csv,build/handoff-1.5/logs/dms_top.spares.log,$(METAL_VIEWS)/dms_tile.lef)
+	REACH_TABLE=build/handoff-1.5/dms_tile/spare_reach.txt REACH_NETLIST=build/handoff-1.5/dms_tile/dms_tile.v \
+	REACH_SPEF=build/handoff-1.5/dms_tile/dms_tile.spef REACH_SDC=build/handoff-1.5/dms_tile/dms_tile.func.ss.sdc \
+	  $(call sta_session,scripts/spare_reach.tcl,build/handoff-1.5/logs/dms_tile.spare_reach.log)
+	cat build/handoff-1.5/dms_tile/spare_reach.txt
+	REACH_LEVEL=dms_top REACH_TABLE=build/handoff-1.5/dms_top/spare_reach.txt REACH_TILE_LIB=build/handoff-1.5/dms_tile/dms_tile.ss.lib \
+	REACH_NETLIST=build/handoff-1.5/dms_top/dms_top.v REACH_SPEF=build/handoff-1.5/dms_top/dms_top.spef \
+	REACH_SDC=build/handoff-1.5/dms_top/dms_top.func.ss.sdc \
+	  $(call sta_session,scripts/spare_reach.tcl,build/handoff-1.5/logs/dms_top.spare_reach.log)
+	cat build/handoff-1.5/dms_top/spare_reach.txt
+	$(MAKE) metal-paths
 	diff <(sed '/^  OBS/,/^  END/d' $(SPARE_VIEWS)/dms_tile.lef) <(sed '/^  OBS/,/^  END/d' build/handoff-1.5/dms_tile/dms_tile.lef) \
 	  > build/handoff-1.5/lef_changes.txt && echo "handoff-metal: the tile's abstract equals 1.4's but for its obstructions" \
 	  || { head -20 build/handoff-1.5/lef_changes.txt; echo "handoff-metal: the tile's abstract differs from 1.4's"; exit 1; }
@@ -456,15 +466,15 @@ ci:
 	scripts/run_ci.sh
 
 # Every level from its sources to GDS, releases 1.0 and 1.1, the 0.9 ns grade, the power
-# recovery and the spare-cell base, then for each of them the sign-off of the tile and of the
+# recovery, the spare-cell base and release 1.5, then for each of them the sign-off of the tile and of the
 # top, the project's own checks on its hand-off set and the echo bench, which sign-off cannot
 # run. Each signoff run ends on its verdict line; OPEN passes only while every failure
 # stands in signoff/pending.
 #
-# The grade's sign-offs run beside 1.0's and the recovery's beside 1.1's, on 7 jobs against
-# 8, so that no more than 15 are busy; 1.0 and 1.1 keep the job count of their own release
-# runs. The spare-cell base's run alone on 15. A top's sign-off reads its tile's report, so
-# each pair of tiles ends before the tops.
+# The grade's sign-offs run beside 1.0's, the recovery's beside 1.1's and the spare-cell
+# base's beside release 1.5's, on 7 jobs against 8, so that no more than 15 are busy; 1.0 and
+# 1.1 keep the job count of their own release runs. A top's sign-off reads its tile's report,
+# so each pair of tiles ends before the tops.
 signoff: views
 	$(MAKE) -j 2 signoff-tile signoff-tile-fast
 	$(MAKE) -j 2 signoff-top signoff-top-fast
@@ -478,12 +488,10 @@ signoff: views
 	$(MAKE) echo-bench-fast
 	$(MAKE) -k own-checks-lp
 	$(MAKE) echo-bench-lp
-	$(MAKE) signoff-tile-spare
-	$(MAKE) signoff-top-spare
+	$(MAKE) -j 2 signoff-tile-spare signoff-tile-metal
+	$(MAKE) -j 2 signoff-top-spare signoff-top-metal
 	$(MAKE) -k own-checks-spare
 	$(MAKE) echo-bench-spare
-	$(MAKE) signoff-tile-metal
-	$(MAKE) signoff-top-metal
 	$(MAKE) -k own-checks-metal
 	$(MAKE) echo-bench-metal
 
@@ -496,10 +504,10 @@ SIGNOFF_JOBS_dms_tile_fast := 7
 SIGNOFF_JOBS_dms_top_fast := 7
 SIGNOFF_JOBS_dms_tile_lp := 7
 SIGNOFF_JOBS_dms_top_lp := 7
-SIGNOFF_JOBS_dms_tile_spare := 15
-SIGNOFF_JOBS_dms_top_spare := 15
-SIGNOFF_JOBS_dms_tile_metal := 15
-SIGNOFF_JOBS_dms_top_metal := 15
+SIGNOFF_JOBS_dms_tile_spare := 7
+SIGNOFF_JOBS_dms_top_spare := 7
+SIGNOFF_JOBS_dms_tile_metal := 8
+SIGNOFF_JOBS_dms_top_metal := 8
 
 # $(call signoff_run,CONFIGURATION)
 define signoff_run
@@ -588,7 +596,7 @@ signoff-top-metal:
 # Its own checks read its hand-off set and its sign-off runs, with the spare rules, which
 # hold the used spares to every other cell's; its echo bench runs the changed sources.
 own-checks-metal:
-	$(MAKE) -k own-checks CHECKS=build/checks-1.5 CHECK_HANDOFF=build/handoff-1.5 CHECK_SPARES=1 \
+	$(MAKE) -k own-checks check-reset-flag CHECKS=build/checks-1.5 CHECK_HANDOFF=build/handoff-1.5 CHECK_SPARES=1 \
 	  CHECK_TILE_SIGNOFF=build/signoff/dms_tile_metal CHECK_TOP_SIGNOFF=build/signoff/dms_top_metal
 
 echo-bench-metal: metal-sources

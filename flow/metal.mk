@@ -176,3 +176,39 @@ $(METAL_TILE)/synth-equivalence.sha: $(METAL_TILE)/synth.v FORCE
 $(METAL_TILE)/synth-equivalence/pass: $(METAL_TILE)/synth-equivalence.sha
 	$(call equivalence_netlist,dms_tile,$(METAL_TILE)/synth.v,$(METAL_TILE)/synth_stages,$(METAL_TILE)/synth-equivalence,$(METAL_TILE_RTL),rst_n)
 	touch $@
+
+# Setup at SS and hold at FF of the paths through the spares in use, in both modes, on the
+# hand-off set
+METAL_PATHS := build/handoff-1.5/logs
+
+.PHONY: metal-paths
+metal-paths:
+	@status=0; pids=; \
+	$(foreach level,dms_tile dms_top,$(foreach mode,func shift,$(foreach corner,ss ff,\
+	  ( PATHS_LEVEL=$(level) PATHS_MODE=$(mode) PATHS_CORNER=$(corner) PATHS_DIR=build/handoff-1.5/$(level) \
+	    PATHS_TABLE=$(METAL_PATHS)/paths.$(level).$(mode).$(corner).txt \
+	    $(call sta_session,scripts/metal_paths.tcl,$(METAL_PATHS)/paths.$(level).$(mode).$(corner).log) ) & pids="$$pids $$!"; ))) \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	cat $(foreach level,dms_tile dms_top,$(foreach mode,func shift,$(foreach corner,ss ff,$(METAL_PATHS)/paths.$(level).$(mode).$(corner).txt))) \
+	  > build/handoff-1.5/metal_paths.txt
+	cat build/handoff-1.5/metal_paths.txt
+
+# The framing flag after each core reset, on the hand-off netlists from x: its register has
+# no reset pin, so a STATUS read must still return a known word with bit 1 clear.
+.PHONY: check-reset-flag check-reset-flag-bad metal-checks-bad
+check-reset-flag: $(CHECK_TOP_COPY) $(CHECK_TILE_COPY) $(CHECKS)/cells/models.f
+	$(call simulation_files,$(CHECKS)/reset/flag.f,$(CHECK_TILE_COPY) $< scripts/reset_flag_tb.sv)
+	@$(call check_simulation,$(CHECKS)/reset/flag.f,reset_flag_tb,$(CHECKS)/reset/flag.log)
+
+# Bad input: the flag's register fed from its own output
+check-reset-flag-bad: $(CHECK_TOP_COPY) $(CHECK_TILE_COPY) $(CHECKS)/cells/models.f
+	@mkdir -p $(CHECKS)/bad
+	sed -f tests/cases/flag_reset_cut.sed $< > $(CHECKS)/bad/flag_reset_cut.v
+	! cmp -s $< $(CHECKS)/bad/flag_reset_cut.v
+	$(call simulation_files,$(CHECKS)/bad/flag.f,$(CHECK_TILE_COPY) $(CHECKS)/bad/flag_reset_cut.v scripts/reset_flag_tb.sv)
+	$(call expect_failure,$(call check_simulation,$(CHECKS)/bad/flag.f,reset_flag_tb,$(CHECKS)/bad/flag.log),$(CHECKS)/bad/flag.log,flag: STATUS read after both resets returned)
+
+# The bad inputs of release 1.5's own checks
+metal-checks-bad:
+	$(MAKE) metal-base-bad
+	$(MAKE) check-reset-flag-bad check-spares-bad CHECKS=build/checks-1.5 CHECK_HANDOFF=build/handoff-1.5 CHECK_SPARES=1
