@@ -57,7 +57,7 @@
       "+test=axi_reset +seed=6",
       "+test=reset_transfer +seed=7",
       "+test=both_resets +seed=8",
-      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
+      "+test=framing_flag +verilator+rand+reset+2 +verilator+seed+7 +seed=7",
       "+test=soak +seed=9",
       "+test=duplicates +seed=10"
     ]

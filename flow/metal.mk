@@ -5,7 +5,7 @@
 # flow/metal. Nothing here changes a rule or a file of releases 1.0 to 1.4.
 
 METAL_SOURCES := build/metal/sources
-METAL_PATCHES := eco/metal/rtl.patch
+METAL_PATCHES := eco/metal/rtl.patch eco/metal/bench.patch
 
 .PHONY: metal-sources
 metal-sources: $(METAL_SOURCES)/applied

@@ -1,0 +1,84 @@
+Release 1.5: a change in metal alone
+====================================
+
+Model and testbench
+-------------------
+
+``bench.patch`` brings the reference model and the testbench of release 1.1
+to the two rules of this release. make applies it after ``rtl.patch`` to the
+copy in ``build/metal/sources``, which both sign-off configurations of the
+release read. It changes ``model/dms_model_pkg.sv`` and ``tb/dms_tb.sv`` and
+nothing else, and the bench stays at the pins of ``dms_top``.
+
+In the model, a pair is a duplicate, which no window takes, when its cone
+distance is at most 2 and both candidates carry the same charge. The model
+also gives the value of ``STATUS.FRAMING_ERROR`` that a read returns. Each
+ignored ``cand_first`` sets the flag at the edge at which ``FRAMING_ERRORS``
+counts it, and a read of ``STATUS`` clears it at the edge at which the read
+takes its data. A set on that edge wins, so the read returns 0 and the next
+read returns 1.
+
+The bench checks bit 1 on every read of ``STATUS`` in every run, polls of
+``PUSH_BUSY`` included, and bits 31 to 2 stay zero. The documents let a
+count land up to four cycles after its ``cand_first``, so the bench does not
+fix that lag. It keeps the lags that every read so far allows, from reads of
+``STATUS`` and of ``FRAMING_ERRORS`` alike, and a read that fits none of them
+fails. The flag and the counter must therefore agree on one edge. A read
+counts as taken at the edge that ends its ``s_axi_arready`` cycle when
+``s_axi_rvalid`` is high in the next cycle. Under an AXI reset the master may
+already have dropped ``s_axi_arvalid`` at that edge, and the slave still
+takes the read unless its own reset acts there.
+
+The sign-off bench may have twelve runs, and the 1.1 bench already has
+twelve. So the duplicate run is extended in place, and the new flag run
+takes the place of ``random_start``, which it runs first, unchanged. Every
+other run is 1.1's.
+
+========================================  ==========================================
+plusargs                                  what the run checks
+========================================  ==========================================
+``+test=duplicates +seed=10``             Close pairs at cone distance 0, 1 and 2,
+                                          across the phi fold and eta 0, in all four
+                                          windows from ``WIN_LOW`` = 0. A pair of
+                                          opposite charges must be taken by windows
+                                          with ``OPPOSITE`` set and clear, with every
+                                          anchor 0 to 22, as a window's best pair and
+                                          as its only pair. A pair of one charge must
+                                          be dropped where a window would otherwise
+                                          show it, with every anchor, as the best and
+                                          as the only pair. Both lanes of a tile form
+                                          a pair in one cycle. The 1.1 cases at
+                                          distance 4 to 8 and each bit of the
+                                          distance stay. The run fails when its
+                                          crossings miss one of these.
+``+test=framing_flag``                    The ``random_start`` run: both resets at
+``+verilator+rand+reset+2``               their minimum length from a random state,
+``+verilator+seed+7 +seed=7``             then a read of 0. The flag set by an
+                                          ignored ``cand_first`` and kept through
+                                          accepted crossings, further ignored ones,
+                                          reads of other addresses and writes until
+                                          a read of ``STATUS`` returns it and the next
+                                          returns 0. A ``cand_first`` ignored between
+                                          a read's ARREADY and its R handshake sets
+                                          the flag for the next read. An ignored
+                                          ``cand_first`` at each edge from six before
+                                          to three after a read of ``STATUS`` and of
+                                          ``FRAMING_ERRORS``, so that one count falls
+                                          on the read's edge. ``rst_n`` for 16 cycles
+                                          with its first sampling edge in each cycle
+                                          from the one before ARVALID to the one
+                                          after RVALID of a read with the flag set,
+                                          then a read in the first cycle after the
+                                          reset. The same for ``s_axi_aresetn``
+                                          alone with no ``cand_first`` until that
+                                          read, which must return 1 unless the read
+                                          under the reset took its data. Both resets
+                                          together with the flag set, then a read in
+                                          the first cycle after them.
+========================================  ==========================================
+
+Each run checks its own coverage and fails when it misses a case: a count on
+a read's edge for every lag still open, a read taken before a core reset and
+one held past it, and a flag kept through an AXI reset as well as a read
+taken under one. Both runs pass at ``PAIRS_KEPT`` 3, 4 and 6, and each takes
+less than a second of the simulator's time.
