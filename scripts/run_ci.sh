@@ -92,7 +92,7 @@ lanes="$lanes $!"
   step metal-top-design signoff_partial 5 build/signoff/ci-top-metal-design signoff/dms_top_metal.toml --only lock,design
   step metal-tile-proof locked_make tile-metal-synth-equivalence
   step metal-tile-early signoff_partial 5 build/signoff/ci-tile-metal-early signoff/dms_tile_metal.toml --early build/dms_tile_metal/synth.v
-  step metal-top-synthesis locked_make top-metal-synth
+  step metal-top-synthesis locked_make top-metal-synth tile-metal-views
   step metal-top-early signoff_partial 5 build/signoff/ci-top-metal-early signoff/dms_top_metal.toml --early build/dms_top_metal/synth.v
   step metal-tile-function signoff_partial 5 build/signoff/ci-tile-metal-function signoff/dms_tile_metal.toml --only bench,coverage,mutants ) &
 lanes="$lanes $!"
