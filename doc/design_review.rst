@@ -21,7 +21,11 @@ section. Rows S1 to S5 come from the review of the spare-cell base plan
 against the released 1.3 layout and what a later change in metal alone
 needs, and rows T1 to T9 from the review of the specification's section on
 the spare-cell base, held in the same way with one reviewer who had no part
-in it. In the table t counts cycles of ``clk`` in one tile, with t = 0 the
+in it. Rows M1 to M5 come from the review of the plan for the metal-only
+change of release 1.5, and rows N1 to N9 from the review of the
+specification's section on that change, held with one reviewer who had no
+part in it, with the requirements, the specification and the section. In
+the table t counts cycles of ``clk`` in one tile, with t = 0 the
 cycle in which candidate 0 is in the tile's input register, and K stands for
 ``PAIRS_KEPT``.
 
@@ -897,6 +901,141 @@ of the gates and four lesser points.
        spare check.
      - ``make check-spares-bad``.
 
+   * - M1
+     - ``FRAMING_ERROR`` as first planned was cleared by the next accepted
+       ``cand_first``. An ignored ``cand_first`` 12 cycles after an
+       accepted one sets the flag at A + 14, the regular crossing at A + 25
+       clears it at A + 27, and a monitor polling every 1 us sees an
+       isolated fault with a chance of 2.4% at most.
+     - high
+     - The flag is sticky: set by an ignored ``cand_first``, returned and
+       cleared by a ``STATUS`` read at the edge where the read takes its
+       data, the set winning over that clear, 0 after a core reset and
+       kept through an AXI reset alone.
+     - The bench run ``+test=framing_flag`` (the flag kept through accepted
+       crossings and further ignored ones until a read, and a count on the
+       read's own edge); sign-off's ``equiv`` and ``rtl`` on the changed top.
+   * - M2
+     - The AXI-reset test could not show that the flag is kept: an accepted
+       crossing cleared the flag before the read after the reset, so the
+       read returned 0 whether the AXI reset kept it or not, and a mutant
+       clearing the flag on the AXI reset survived.
+     - medium
+     - With M1 the flag holds until a read, and the test lets no
+       ``cand_first`` through between the AXI reset and the read.
+     - The bench run ``+test=framing_flag`` (``s_axi_aresetn`` alone, then a
+       read that must return 1 unless the read under the reset took its
+       data).
+   * - M3
+     - The reset tests missed the requirements' rules for the new state:
+       a flag cleared one register early differs from the right one only
+       when the core reset's first sampling edge falls on a ``STATUS``
+       read's handshake edge, and the spare SDFHx1 has no reset pin, so its
+       start state is random.
+     - medium
+     - A core reset at its minimum length with its first sampling edge in
+       each cycle of a ``STATUS`` read with the flag set, the same for the
+       AXI reset, both resets from a random start, and a read in the first
+       cycle after each reset.
+     - The bench run ``+test=framing_flag``; the own check
+       ``check-reset-flag`` (STATUS reads on the top netlist from x after
+       each core reset).
+   * - M4
+     - The frozen check compares with the 1.4 database that the same build
+       made, so a rebuild that put one of the 549 hold buffers on another
+       site would pass 1.4's checks while no longer matching the 1.4 masks.
+     - medium
+     - A committed digest of every instance of the released 1.4 layouts at
+       both levels (``flow/spare/dms_tile.base.txt``, ``dms_top.base.txt``,
+       written by ``scripts/base_digest.py``); each stage of the change
+       writes the database that it opened as a DEF and stops on a digest
+       that differs.
+     - ``make metal-base-bad`` (a hold buffer moved by one site, a fill
+       cell removed); the tile's stage given the 1.3 tile as its start
+       (run record ``metal-tile-1``).
+   * - M5
+     - The tile and block power goals disagreed: 12 × 4.75 + 3.43 = 60.43
+       mW, over the block's 60.41 mW before the flag is counted.
+     - low
+     - Tile goal 4.74 mW.
+     - The goals of both configurations (tile 4.698 mW, block 59.819 mW in
+       run records ``metal-tile-1`` and ``metal-top-1``).
+   * - N1
+     - The model and the bench were not yet patched when the section was
+       read: the 1.1 duplicate run and every ``STATUS`` read of the 1.4
+       bench fail on the 1.5 RTL, and nothing at the pins tested the flag.
+     - high
+     - ``eco/metal/bench.patch``: both rules in the model, the duplicate
+       run extended to opposite-charge pairs, and the run
+       ``+test=framing_flag``.
+     - The function checks of both new configurations.
+   * - N2
+     - The interface description still gave the 1.1 duplicate rule, and
+       did not say that ``ID`` is unchanged, so software cannot tell 1.4
+       from 1.5, on which bit 1 reads 0.
+     - medium
+     - The interface gives the 1.5 rule with an example, the unchanged
+       ``ID``, and that firmware for both releases watches
+       ``FRAMING_ERRORS``.
+     - The interface description, Results and Registers.
+   * - N3
+     - The change of the top's scan chain was not documented: chain 0
+       grows to 10,250 flops and no longer inverts, so 1.4 patterns fail.
+     - medium
+     - The specification and the interface give the chain, its length,
+       the flop's place in it and the polarity.
+     - The own scan check on ``build/handoff-1.5`` (chain 0, 10,250 flops,
+       the pattern as sent).
+   * - N4
+     - The flag clears when a read takes its data, not when the master
+       takes the response: an AXI reset that drops an owed R response
+       loses the flag that it carried.
+     - medium
+     - The behaviour is the one the requirements give. The interface states
+       the case and tells software to compare ``FRAMING_ERRORS`` where a
+       fault must not be missed across an AXI reset.
+     - The interface description, Registers.
+   * - N5
+     - Firmware can misread ``STATUS``: a whole-word poll for
+       ``PUSH_BUSY`` can loop while bit 1 is set again, a debugger's read
+       clears the flag, and the table's reset of 0 hides that bit 1 keeps
+       its value through an AXI reset.
+     - low
+     - The register table marks bit 1 cleared by every read and reset by
+       ``rst_n`` alone, and the interface tells software to mask bit 0
+       when polling.
+     - The interface description, Registers.
+   * - N6
+     - The section did not say what was run: no whole sign-off of the top
+       had run, the top's gates were proved by nothing yet, and the
+       routed figures of the new paths were not given.
+     - medium
+     - The section gives the sign-off figures of both levels, the proofs
+       (``equiv`` and ``rtl`` of both levels, eqcheck of the tile) and the
+       new paths' routed timing.
+     - Run records ``metal-tile-1`` and ``metal-top-1``.
+   * - N7
+     - The status counters' figures mixed two timers (54.6 ps from sign-off,
+       51.0, 38.0 and 42.0 ps from the layout flow), the stop at 10 ps was
+       not given, and the change made that path the top's worst.
+     - low
+     - The section names the timer of each figure and the stop, and gives
+       sign-off's 49.3 ps after the change; the hand-off reach table of
+       1.5 lists ``u_status`` at 49.3 ps.
+     - The specification, Metal-only change; ``build/handoff-1.5/dms_top/spare_reach.txt``.
+   * - N8
+     - The section counted nine nets that pins left or joined at the top;
+       the log lists eleven.
+     - low
+     - Eleven.
+     - The specification, Metal-only change.
+   * - N9
+     - The section did not say that the base was released as 1.4, and its
+       note on ranking suggested that rank depends on m2.
+     - low
+     - Both sentences corrected.
+     - The specification, Pairs and Metal-only change.
+
 The review also checked, and found to hold: that dist ≤ 2 is exactly deta ≤
 1 and fphi ≤ 1, with the phi fold (phi 0 and 575 are one step apart) and
 the eta sign; that a duplicate in the same cycle as a pair of the other lane
@@ -929,3 +1068,19 @@ columns of 1.3 and the base against the stages' DEFs, and the hold buffers
 check, which leaves out exactly the 24 spare clock pins; the released spare
 lists against the hand-off lists; and the trial's nets, frozen result,
 timing and its chain of 807 flops.
+
+The review of the metal-only change plan also found sound: that
+``stage2_opposite`` is on the same gated stage as the pair it belongs to,
+so one gate term per lane does the tile rule; the new gate's endpoints'
+slack of 102 ps or more; that the rule changes only windows with
+``WIN_LOW`` = 0; that the flag's next state fits one group; that the flag's
+read path is ``clk`` to ``aclk`` with 1 ns, like the counters'; and that
+``aclk`` is derived from ``clk``, so there is no new crossing. The review of
+the section also checked, and found to hold: the tile's gates and nets
+against the log for both lanes and their timing; the examples table; the
+top's gates against the patched RTL case by case, with the decode exactly
+0x004; the set winning on the read's edge; that the clear and the
+``RDATA`` load use ``axi_reset_n`` alike; the flag through the core reset,
+the AXI reset and the divider hold; the flag's clock leaf and the clock
+report against the base; that every input of the flag is synchronous to
+``clk`` or ``aclk``; and the base digest check.

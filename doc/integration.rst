@@ -380,3 +380,37 @@ and 281.1 ps at SS, TT and FF (budget 595 ps), the tiles' ``clk`` pins are
 reached in 201.5 to 220.4 ps at SS (245 ps), ``aclk`` in 400.0 ps (714 ps),
 and the block's skew is 39.8, 48.1 and 54.5 ps (100 ps). As for 1.3, the
 hand-off timing sets the clock gates' test enable pins to 0 in ``shift``.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the spare-cell base in metal alone: a close pair of
+opposite charge is no longer a duplicate, and ``STATUS`` bit 1 is the
+sticky ``FRAMING_ERROR`` flag (see the specification, Metal-only change,
+and the interface description). ``make views`` writes its hand-off set into
+``build/handoff-1.5/`` with the files of the base's set, and
+``metal_paths.txt``, the setup and hold of every path through a used spare
+in both modes.
+
+What the integrator keeps. Every cell of 1.4 in its place, fill and taps
+included, and every layer below the first metal; the outline, pins, pin
+layers and order, supply pins and straps, port budgets, clocks, resets,
+register map and cycle counts; the tile's abstract outside its
+obstructions. A floorplan, power grid and blockages made for 1.4 take 1.5
+unchanged.
+
+What changes. The netlists, parasitics, DEF, GDS and the tile's Liberty
+views are new, and the spare lists show 4 spares used in each tile (group
+17) and 11 in the control strip (groups 07 and 08). Chain 0 holds one more
+flop, the flag's register between ``u_cfg_sender.snapshot[46]`` and
+``snapshot[48]`` in the strip: 10,250 flops, and its ``scan_out`` gives the
+pattern as sent, so the chain table under Test reads 10,250 for chain 0
+from 1.5 on, and patterns are generated for 1.5's netlists.
+
+Power and timing. The block draws 59.819 mW at TT on the workload and each
+tile 4.698 mW (run records ``metal-tile-1`` and ``metal-top-1``). The
+tile's timing is 1.4's (+32.4 ps setup at SS, +7.0 ps hold at FF), and the
+top's setup at SS is +49.3 ps against 1.4's +54.6 ps, on the status
+counters that the flag loads; hold is +7.3 ps. The tile's views match the
+routed tile within 7.0, 4.4 and 2.6 ps at SS, TT and FF, and its clock
+insertion is 1.4's (208.7 ps at SS).

@@ -1,6 +1,51 @@
 Release 1.5: a change in metal alone
 ====================================
 
+Release 1.5 changes two rules on the spare-cell base, in metal alone: a close
+pair is a duplicate only when both candidates carry one charge, and
+``STATUS`` bit 1 is the sticky ``FRAMING_ERROR`` flag. The specification
+(Pairs, Framing and Metal-only change) and the interface description give
+the rules; this folder holds the patches that make applies to a copy of the
+base's sources.
+
+RTL
+---
+
+``rtl.patch`` changes the tile's lane and four modules of the control top.
+It applies to the base's sources (1.1 with ``lp/rtl.patch``), which ``make
+metal-sources`` copies to ``build/metal/sources`` before applying it.
+
+========================  ==============================================================
+module                    change
+========================  ==============================================================
+``dms_lane``              ``distinct`` also takes ``stage2_opposite``, so a close pair
+                          of opposite charge keeps its valid flag into stage 3
+``dms_status``            the framing flag: set with the framing increment, cleared by
+                          ``status_read``, 0 in core reset, no reset of its own
+``dms_registers``         ``status_selected`` out, and the flag as ``STATUS`` bit 1
+``dms_axi_slave``         ``read_taken``: ``read_ready`` outside AXI reset, high in the
+                          ``aclk`` cycle whose closing edge loads ``RDATA``
+``dms_top``               ``status_read`` = ``read_taken``, ``status_selected`` and
+                          ``axi_phase``, so the flag clears at that ``aclk`` edge only
+========================  ==============================================================
+
+``axi_phase`` is needed because the flag is a ``clk`` register and the read
+handshake lasts a whole ``aclk`` cycle: without it the flag would clear at
+the middle ``clk`` edge and the read would return 0. ``read_taken`` carries
+``axi_reset_n`` for the same reason, since a read whose ``aclk`` edge falls
+in AXI reset takes no data.
+
+Layout
+------
+
+The change is made on the released 1.4 databases by ``flow/metal/tile.tcl``
+and ``flow/metal/top.tcl``, with no cell added, removed, moved or resized.
+Each stage checks the base's instance digest first. The gates that each
+level uses, and why, are in the specification (Metal-only change); the run
+records ``metal-tile-1`` and ``metal-top-1`` give the spares, nets and
+timing. ``flow/metal/top_load.tcl`` times the status counters with the
+flag's load on the released top before the top's stage runs.
+
 Model and testbench
 -------------------
 
@@ -82,3 +127,13 @@ a read's edge for every lag still open, a read taken before a core reset and
 one held past it, and a flag kept through an AXI reset as well as a read
 taken under one. Both runs pass at ``PAIRS_KEPT`` 3, 4 and 6, and each takes
 less than a second of the simulator's time.
+
+The mutant survivors of both levels are those of 1.3 and 1.4, none in the
+changed logic. ``cand_active`` stuck on in lane 0's pair slot of the tile
+cannot be shown at the pins: after candidate 23 the tile's count stays at
+24, above every anchor, so the stuck slot opens in every idle cycle, but
+the chain word is zero in every cycle outside a crossing's 24 reads (the
+buffer's read multiplexer gives zero and the chain's output registers are
+reset), so no pair is formed, and after a core reset the count is 0. The
+top's draw proves the same mutant equivalent; the tile's draw leaves the
+tile's input free, where it survives.
