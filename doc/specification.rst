@@ -1263,3 +1263,36 @@ The flop lengthens the top's part of chain 0 from 577 to 578 flops, so chain
 ``scan_out`` gives the pattern as sent where 1.4's inverted it. The order is
 1.4's with the flag between ``snapshot[46]`` and ``snapshot[48]``. Test
 patterns of 1.4 do not apply to chain 0.
+
+What was checked. Both levels went through sign-off in full with their own
+configurations (run records ``metal-tile-1`` and ``metal-top-1``), the bench
+patch's runs included: the duplicate run with opposite-charge pairs and the
+``framing_flag`` run, whose cases the interface description's rules give.
+``equiv`` and ``rtl`` proved the changed netlists of both levels equal to
+the patched RTL with no setting for the spares, and eqcheck proved the
+changed tile and the patched synthesis. The frozen check kept
+``base_layers``, ports, pins, pin order and outline at both levels. The
+own checks ran on ``build/handoff-1.5``: the spare check holds the used
+spares to the rules of every other cell, the scan flush passes through the
+lengthened chain, and STATUS reads on the top netlist from x return a known
+word with bit 1 clear after each core reset.
+
+===============================  ==============  ================  ================
+item                             limit or goal   1.4               1.5
+===============================  ==============  ================  ================
+tile setup at SS / hold at FF    0 / 0           +32.4 / +7.0 ps   +32.4 / +7.0 ps
+top setup at SS / hold at FF     0 / 0           +54.6 / +7.3 ps   +49.3 / +7.3 ps
+power at TT, tile                4.74 mW         4.698 mW          4.698 mW
+power at TT, block               60.41 mW        59.810 mW         59.819 mW
+cells added, removed, resized,   0               n/a               0 at each level
+moved
+nets routed again                n/a             n/a               tile 9, top 24
+utilization with spares          58%             57.70%            57.70%
+spares used, tile / top          n/a             0 / 0             4 / 11
+chain 0                          n/a             10,249 flops      10,250 flops
+===============================  ==============  ================  ================
+
+The new paths keep at least 21.6 ps of hold at FF (the flag's output into
+its chain neighbour) and 291.6 ps of setup at SS in either mode, and the
+hand-off reach table lists the status counters at 49.3 ps, so a later
+change there still needs timing before it is made.

@@ -55,6 +55,20 @@ dms_tile_lp,setup_slack_ns,0.032177
 dms_tile_lp,synth_cells,16505
 dms_tile_lp,timed_endpoints,13144
 dms_tile_lp,wire_length_um,95000.6
+dms_tile_metal,bench_cycles_per_event,25
+dms_tile_metal,bench_first_word_latency_cycles,61
+dms_tile_metal,cell_area_um2,2810.08
+dms_tile_metal,core_area_um2,4911.48
+dms_tile_metal,die_area_um2,5220.81
+dms_tile_metal,excepted_endpoints,0
+dms_tile_metal,exceptions,2
+dms_tile_metal,hold_slack_ns,0.007026
+dms_tile_metal,period_ns,1
+dms_tile_metal,power_mw,4.69826
+dms_tile_metal,setup_slack_ns,0.032387
+dms_tile_metal,synth_cells,16478
+dms_tile_metal,timed_endpoints,13144
+dms_tile_metal,wire_length_um,95878.4
 dms_tile_spare,bench_cycles_per_event,25
 dms_tile_spare,bench_first_word_latency_cycles,61
 dms_tile_spare,cell_area_um2,2810.08
@@ -129,6 +143,21 @@ dms_top_lp,setup_slack_ns,0.055129
 dms_top_lp,synth_cells,6061
 dms_top_lp,timed_endpoints,11754
 dms_top_lp,wire_length_um,61093.7
+dms_top_metal,bench_cycles_per_event,25
+dms_top_metal,bench_first_word_latency_cycles,61
+dms_top_metal,cell_area_um2,1565.28
+dms_top_metal,core_area_um2,81980.2
+dms_top_metal,die_area_um2,85044.6
+dms_top_metal,excepted_endpoints,4
+dms_top_metal,exceptions,4
+dms_top_metal,hold_slack_ns,0.007268
+dms_top_metal,max_delays_ns,11
+dms_top_metal,period_ns,1
+dms_top_metal,power_mw,59.8186
+dms_top_metal,setup_slack_ns,0.049306
+dms_top_metal,synth_cells,6069
+dms_top_metal,timed_endpoints,11758
+dms_top_metal,wire_length_um,61371.7
 dms_top_spare,bench_cycles_per_event,25
 dms_top_spare,bench_first_word_latency_cycles,61
 dms_top_spare,cell_area_um2,1565.28
