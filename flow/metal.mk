@@ -208,7 +208,8 @@ check-reset-flag-bad: $(CHECK_TOP_COPY) $(CHECK_TILE_COPY) $(CHECKS)/cells/model
 	$(call simulation_files,$(CHECKS)/bad/flag.f,$(CHECK_TILE_COPY) $(CHECKS)/bad/flag_reset_cut.v scripts/reset_flag_tb.sv)
 	$(call expect_failure,$(call check_simulation,$(CHECKS)/bad/flag.f,reset_flag_tb,$(CHECKS)/bad/flag.log),$(CHECKS)/bad/flag.log,flag: STATUS read after both resets returned)
 
-# The bad inputs of release 1.5's own checks
+# The bad inputs of the checks that release 1.5 adds. The spare rules' bad inputs are cases
+# of the unused base and run on its set with the other own checks' (make own-checks-bad).
 metal-checks-bad:
 	$(MAKE) metal-base-bad
-	$(MAKE) check-reset-flag-bad check-spares-bad CHECKS=build/checks-1.5 CHECK_HANDOFF=build/handoff-1.5 CHECK_SPARES=1
+	$(MAKE) check-reset-flag-bad CHECKS=build/checks-1.5 CHECK_HANDOFF=build/handoff-1.5
