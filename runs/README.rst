@@ -282,6 +282,28 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,194 tile / 10,009 top own placed (base)
      - 2,810.1 / 1,565.3 (base)
 
+   * - `metal-tile-1`_
+     - dms_tile, release 1.5
+     - the charge test from group 17's NAND2 and INV in each lane, on the released 1.4 tile in metal alone; the base digest checked first; SIGNOFF PASS with the bench patch
+     - +32.4
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (stock-only markers aside)
+     - 18,194, none added, moved or resized
+     - 2,810.1 (57.70% with spares and taps)
+
+   * - `metal-top-1`_
+     - dms_top, release 1.5
+     - the sticky framing flag from groups 07 and 08 on the released 1.4 top over the changed tile's views, the flop clocked from a free leaf and stitched into chain 0; SIGNOFF PASS with the bench patch
+     - +49.3
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 (stock-only markers aside)
+     - 10,009 own placed, none added, moved or resized
+     - 1,565.3
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -306,3 +328,5 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _spare-build-1: spare-build-1.rst
 .. _spare-trial-1: spare-trial-1.rst
 .. _release-1.4: release-1.4.rst
+.. _metal-tile-1: metal-tile-1.rst
+.. _metal-top-1: metal-top-1.rst
