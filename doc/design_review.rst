@@ -1011,7 +1011,7 @@ of the gates and four lesser points.
        routed figures of the new paths were not given.
      - medium
      - The section gives the sign-off figures of both levels, the proofs
-       (``equiv`` and ``rtl`` of both levels, eqcheck of the tile) and the
+       (``equiv`` and ``rtl`` of both levels, the equivalence checker on the tile) and the
        new paths' routed timing.
      - Run records ``metal-tile-1`` and ``metal-top-1``.
    * - N7

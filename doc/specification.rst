@@ -1269,7 +1269,7 @@ configurations (run records ``metal-tile-1`` and ``metal-top-1``), the bench
 patch's runs included: the duplicate run with opposite-charge pairs and the
 ``framing_flag`` run, whose cases the interface description's rules give.
 ``equiv`` and ``rtl`` proved the changed netlists of both levels equal to
-the patched RTL with no setting for the spares, and eqcheck proved the
+the patched RTL with no setting for the spares, and the equivalence checker proved the
 changed tile and the patched synthesis. The frozen check kept
 ``base_layers``, ports, pins, pin order and outline at both levels. The
 own checks ran on ``build/handoff-1.5``: the spare check holds the used

@@ -22,7 +22,7 @@ edit::
 
     FAIL instances: 93174 in build/dms_tile_metal_badbase/start.def, 92949 released
     FAIL digest: 9730800...ee3f6c in build/dms_tile_metal_badbase/start.def, 9069...9d00 released
-    Error: laypnr_stage.tcl, 14 metal: the start of tile is not the released base
+    metal: the start of tile is not the released base
 
 The change
 ----------
@@ -58,7 +58,7 @@ changed tile (own ``--out``) passed all six before the whole run. The
 equivalence check compared the changed netlist with the patched RTL's
 synthesis and found no difference, with no setting for the spares; the
 frozen check kept ``base_layers``, ports, pins, pin order and outline. The
-eqcheck proof of the changed tile against the patched RTL
+proof by the equivalence checker of the changed tile against the patched RTL
 (``make tile-metal-equivalence``) and of the patched synthesis
 (``make tile-metal-synth-equivalence``) both passed.
 
