@@ -157,8 +157,8 @@ $(METAL_TOP)/picture.sha: $(METAL_TOP)/final.gds FORCE
 $(METAL_TOP)/final.png: $(METAL_TOP)/picture.sha
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(METAL_TOP)/final.gds $@
 
-# Everything of release 1.5 that sign-off reads
-metal: tile-metal-gds tile-metal-views top-metal-synth top-metal-final top-metal-gds
+# Everything of release 1.5 that sign-off reads, the patched tile's synthesis included
+metal: tile-metal-synth tile-metal-gds tile-metal-views top-metal-synth top-metal-final top-metal-gds
 
 # The status counters' slack with the flag's load, timed on the released top before the change
 $(eval $(call metal_stage,$(METAL_TOP),load,$(METAL_TOP)/start.odb,flow/metal/top_load.tcl,top_layout_stage,clocked timed,,$(SPARE_TOP_STAMPED) $(METAL_TOP_VIEWS) flow/spare/dms_top.base.txt $(SPARE_TOP)/final.spef,$(SPARE_TOP_SETTINGS),$(METAL_VIEWS)))
