@@ -304,6 +304,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 10,009 own placed, none added, moved or resized
      - 1,565.3
 
+   * - `release-1.5-1`_
+     - both, releases 1.0 to 1.5
+     - ``make release`` from an empty build folder at ``5e3a374``: nine configurations SIGNOFF PASS, then 1.5's tile failed size, equiv, gatesim and record for a synthesis that ``make metal`` did not build; fixed, to run again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -330,3 +341,4 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _release-1.4: release-1.4.rst
 .. _metal-tile-1: metal-tile-1.rst
 .. _metal-top-1: metal-top-1.rst
+.. _release-1.5-1: release-1.5-1.rst
