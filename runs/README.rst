@@ -315,6 +315,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - n/a
      - n/a
 
+   * - `release-1.5`_
+     - both, releases 1.0 to 1.5
+     - ``make release`` from an empty build folder at ``5f73731``, SIGNOFF PASS in all twelve configurations with the release bars
+     - +32.4 / +49.3 (1.5)
+     - 0
+     - +7.0 / +7.3 (FF, 1.5)
+     - 0
+     - 0 (stock-only markers aside)
+     - 18,194 tile / 10,009 top own placed (1.5, none added, moved or resized)
+     - 2,810.1 / 1,565.3 (1.5)
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -342,3 +353,4 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _metal-tile-1: metal-tile-1.rst
 .. _metal-top-1: metal-top-1.rst
 .. _release-1.5-1: release-1.5-1.rst
+.. _release-1.5: release-1.5.rst
