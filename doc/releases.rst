@@ -18,6 +18,7 @@ release  commit       configurations  build time   run record
 1.2      ``5781e6d``  6               122.8 min    ``release-1.2``
 1.3      ``6e41513``  8               131.3 min    ``release-1.3``
 1.4      ``a5c7258``  10              180.1 min    ``release-1.4``
+1.5      ``5f73731``  12              177.0 min    ``release-1.5``
 =======  ===========  ==============  ===========  ===============
 
 The README's targets table gives the figures of the newest release, and the
@@ -135,7 +136,7 @@ the grade equals that of the release 1.2 build, and the recovered part's
 reports equal its serial runs in every figure (run record ``release-1.3``).
 Up to the spare-cell base, the commits after ``6e41513`` changed the
 documents and the run records alone. The recovered part's figures are the
-last column of the table in the last section.
+power recovery's column of the table in the last section.
 
 .. image:: dms_tile_lp.png
    :alt: Routed dms_tile of the power recovery, made by make tile-lp-picture
@@ -173,18 +174,59 @@ and every own check and the echo bench passed on all five layout sets. It
 took 180.1 minutes from an empty folder, with the base's sign-offs alone
 on 15 jobs. Every figure of the eight reports of 1.0 to 1.3 equals that of
 the release 1.3 build, and the base's reports equal its recording runs in
-every figure (run record ``release-1.4``). The README's targets table gives
-the base's figures. After ``a5c7258``, the release's README and
+every figure (run record ``release-1.4``). The base's figures are the last
+column of the table in the last section. After ``a5c7258``, the release's README and
 run record were finished in commits of documents alone.
 
 .. image:: dms_tile_spare.png
    :alt: Routed dms_tile of the spare-cell base, made by make tile-spare-picture
 
+Release 1.5, change in metal alone
+----------------------------------
+
+Release 1.5 is commit ``5f73731``. It is the first change of function
+made on the spare-cell base, in metal alone at both levels: a close pair is
+a duplicate only when both candidates have the same charge, so a close pair
+of opposite charge is taken again by a window with ``WIN_LOW`` = 0, and
+``STATUS`` bit 1 is ``FRAMING_ERROR``, a sticky flag set by every ignored
+``cand_first`` and returned and cleared by a read of ``STATUS``
+(specification, Metal-only change). Each tile takes a spare NAND2 and INV
+of group 17 in each lane, and the control strip a spare flop and seven
+gates of group 07 and three gates of group 08. No cell is added, removed,
+moved or resized at either level, fill and taps included, which the
+frozen tables keep against 1.4's final layouts, and each stage first checks
+a committed digest of every instance of the released 1.4 layouts. The flag's
+register lengthens chain 0 to 10,250 flops, which no longer inverts.
+
+The RTL, model and bench changes are patches in ``eco/metal/`` applied to a
+copy of the base's sources, and the layouts are the released 1.4 databases
+changed by ``flow/metal/tile.tcl`` and ``flow/metal/top.tcl``, so 1.0 to 1.4
+build as before. Its configurations are ``signoff/dms_tile_metal.toml`` and
+``signoff/dms_top_metal.toml``, its build folders ``build/dms_tile_metal``,
+``build/dms_tile_metal_views`` and ``build/dms_top_metal``, and its hand-off
+set ``build/handoff-1.5/``, which also times every path through a used
+spare. The change's run records are ``metal-tile-1`` and ``metal-top-1``.
+
+``make release`` on a clean clone of ``5f73731`` gave SIGNOFF PASS with the
+release bars for all twelve configurations, with all six power goals met,
+and every own check and the echo bench passed on all six layout sets. It
+took 177.0 minutes from an empty folder, with the base's sign-offs on 7
+jobs beside 1.5's on 8. Every figure of the ten reports of 1.0 to 1.4
+equals that of the release 1.4 build, and 1.5's reports equal its
+recording runs in every figure (run record ``release-1.5``). Against 1.4,
+the top's worst setup at SS falls from +54.6 to +49.3 ps, as the flag's
+load slows the status counters, and the block draws 59.819 mW at TT
+against 59.810; every other timing, clock and drop figure is 1.4's but
+the aclk insertion at SS, 399.9 against 400.0 ps. The
+first release build of 1.5, of ``5e3a374``, had stopped on 1.5's tile for
+want of the patched synthesis, which ``make metal`` now builds (run record
+``release-1.5-1``). The README's targets table gives 1.5's figures.
+
 Targets and results of earlier releases
 ---------------------------------------
 
-SS is 0.63 V and 100 °C with 5% OCV. The 1.1 column is release 1.1 from
-its release build of commit ``8924541`` (run record ``release-1.1``). That
+SS is 0.63 V and 100 °C with 5% OCV. The 1.1 column is release 1.1 from its
+release build of commit ``8924541`` (run record ``release-1.1``). That
 build ran ``make release`` on a clean clone, built both levels from their
 sources, applied the 1.1 ECO, ran ``signoff run --release`` on the tile and
 the top of both releases, and then the project's own checks and the echo
@@ -194,34 +236,36 @@ its release build of commit ``5781e6d`` (run record ``release-1.2``), which
 built and signed off all three. The power recovery's column is the
 recovered 1.0 GHz part of release 1.3, from its release build of commit
 ``6e41513`` (run record ``release-1.3``), which built and signed off all
-four. Every target was met in each, and at 1.1 the tile was about 16,800
-cells and the top about 6,100 of its own, well under the requirements'
-estimates, with nothing padded.
+four. The last column is the spare-cell base of release 1.4, from its
+release build of commit ``a5c7258`` (run record ``release-1.4``), which
+built and signed off all five. Every target was met in each, and at 1.1 the
+tile was about 16,800 cells and the top about 6,100 of its own, well under
+the requirements' estimates, with nothing padded.
 
 .. csv-table::
-   :header: "target", "limit", "measured, 1.1 (1.0)", "measured, 0.9 ns grade", "measured, power recovery"
-   :widths: 20, 18, 22, 20, 20
+   :header: "target", "limit", "measured, 1.1 (1.0)", "measured, 0.9 ns grade", "measured, power recovery", "measured, spare-cell base"
+   :widths: 17, 15, 18, 16, 17, 17
 
-   "core clock, tile (setup at SS)", "1.0 GHz", "+33.8 ps slack", "+33.4 ps slack at 1.11 GHz", "+32.2 ps slack"
-   "core clock, top (setup at SS)", "1.0 GHz", "+53.4 ps slack", "+106.0 ps slack at 1.11 GHz", "+55.1 ps slack"
-   "AXI clock, scan shift", "500 MHz, 100 MHz", "met in sign-off's slack check, both modes", "555.6 MHz and 100 MHz, met in both modes", "met in both modes"
-   "hold at FF, tile / top", "10 ps uncertainty", "+7.1 ps / +4.2 ps slack", "+6.4 ps / +6.9 ps", "+6.2 ps / +5.9 ps"
-   "flat timing across the hierarchy", "no negative slack", "setup +33.7 ps at SS, hold +4.1 ps at FF", "setup +33.2 ps at SS, hold +6.4 ps at FF", "setup +28.3 ps at SS, hold +5.9 ps at FF"
-   "port budgets", "450 ps in, 400 ps out, 900 ps AXI", "sign-off's sdc and constrained checks pass", "the same times, sdc and constrained checks pass", "sdc and constrained checks pass"
-   "insertion, tile", "350 ps", "178.7 ps", "170.9 ps", "220.8 ps"
-   "insertion, block / aclk", "595 ps / 714 ps", "388.8 ps / 361.9 ps", "381.7 ps / 360.2 ps", "434.7 ps / 401.5 ps"
-   "trunk to each tile clk pin", "245 ps", "201.2 to 218.0 ps", "201.7 to 219.9 ps", "201.3 to 221.5 ps"
-   "skew, tile / block", "80 ps / 100 ps", "10.5 ps / 34.4 ps (34.3 ps)", "8.6 ps / 33.8 ps", "13.5 ps / 44.6 ps"
-   "SLVT share, tile / top", "25%", "0% / 0.7%", "4.8% / 2.5%", "0% / 0.7%"
-   "tile utilization, aspect", "58%, 1.25:1", "57.3%, 1.252:1", "57.3%, 1.252:1 (the 1.1 outline)", "57.6%, 1.252:1 (the 1.1 outline)"
-   "channels between tiles", "12 um", "8.424 um (rows 8.64 um)", "8.424 um (rows 8.64 um)", "8.424 um (rows 8.64 um)"
-   "static IR drop, tile / top", "1.2% / 1.8% (3% together)", "0.26% / 1.0%", "0.33% / 1.11%", "0.21% / 0.55%"
-   "tile views against the routed tile", "10 ps", "7.8 ps (SS), 5.1 ps (TT), 3.6 ps (FF)", "6.8 ps (SS), 4.6 ps (TT), 2.9 ps (FF)", "7.0 ps (SS), 4.4 ps (TT), 2.8 ps (FF)"
-   "chain outputs on their inputs' layer and offset", "every port", "99 of 99 on M4, 990 of 990 aligned at the top", "99 of 99 on M4, 990 of 990 aligned at the top", "99 of 99 on M4, 990 of 990 aligned at the top"
-   "throughput", "25 cycles a crossing", "25", "25", "25"
-   "first result word", "64 cycles", "61", "61 (54.9 ns)", "61"
-   "size, tile / top", "about 27,000 / 12,000 cells (estimate)", "16,842 / 6,102 (16,895 / 6,078) synthesized at ``PAIRS_KEPT`` = 6", "17,016 / 6,087 synthesized", "16,505 / 6,061 synthesized"
-   "hand-off set against sign-off", "2 ps", "worst setup and hold within 1.5 ps in both modes at every corner", "within 0.3 ps", "within 2.0 ps (timed in OpenSTA)"
-   "sign-off, tile", "SIGNOFF PASS", "SIGNOFF PASS with the release bars, 29 checks (28)", "SIGNOFF PASS with the release bars, 29 checks", "SIGNOFF PASS with the release bars, 29 checks"
-   "sign-off, top", "SIGNOFF PASS", "SIGNOFF PASS with the release bars, 31 checks (30)", "SIGNOFF PASS with the release bars, 31 checks", "SIGNOFF PASS with the release bars, 31 checks"
-   "power at TT on the workload, tile / block", "7.84 mW / 97.17 mW (power recovery)", "8.711 mW / 107.97 mW", "9.742 mW / 120.71 mW", "4.804 mW / 61.055 mW"
+   "core clock, tile (setup at SS)", "1.0 GHz", "+33.8 ps slack", "+33.4 ps slack at 1.11 GHz", "+32.2 ps slack", "+32.4 ps slack"
+   "core clock, top (setup at SS)", "1.0 GHz", "+53.4 ps slack", "+106.0 ps slack at 1.11 GHz", "+55.1 ps slack", "+54.6 ps slack"
+   "AXI clock, scan shift", "500 MHz, 100 MHz", "met in sign-off's slack check, both modes", "555.6 MHz and 100 MHz, met in both modes", "met in both modes", "met in both modes"
+   "hold at FF, tile / top", "10 ps uncertainty", "+7.1 ps / +4.2 ps slack", "+6.4 ps / +6.9 ps", "+6.2 ps / +5.9 ps", "+7.0 ps / +7.3 ps"
+   "flat timing across the hierarchy", "no negative slack", "setup +33.7 ps at SS, hold +4.1 ps at FF", "setup +33.2 ps at SS, hold +6.4 ps at FF", "setup +28.3 ps at SS, hold +5.9 ps at FF", "setup +32.3 ps at SS, hold +7.0 ps at FF"
+   "port budgets", "450 ps in, 400 ps out, 900 ps AXI", "sign-off's sdc and constrained checks pass", "the same times, sdc and constrained checks pass", "sdc and constrained checks pass", "sdc and constrained checks pass"
+   "insertion, tile", "350 ps", "178.7 ps", "170.9 ps", "220.8 ps", "208.7 ps"
+   "insertion, block / aclk", "595 ps / 714 ps", "388.8 ps / 361.9 ps", "381.7 ps / 360.2 ps", "434.7 ps / 401.5 ps", "421.3 ps / 400.0 ps"
+   "trunk to each tile clk pin", "245 ps", "201.2 to 218.0 ps", "201.7 to 219.9 ps", "201.3 to 221.5 ps", "201.5 to 220.4 ps"
+   "skew, tile / block", "80 ps / 100 ps", "10.5 ps / 34.4 ps (34.3 ps)", "8.6 ps / 33.8 ps", "13.5 ps / 44.6 ps", "10.7 ps / 39.8 ps"
+   "SLVT share, tile / top", "25%", "0% / 0.7%", "4.8% / 2.5%", "0% / 0.7%", "0% / 0.7%"
+   "tile utilization, aspect", "58%, 1.25:1", "57.3%, 1.252:1", "57.3%, 1.252:1 (the 1.1 outline)", "57.6%, 1.252:1 (the 1.1 outline)", "57.7% with the spares counted, 1.252:1 (the 1.3 outline)"
+   "channels between tiles", "12 um", "8.424 um (rows 8.64 um)", "8.424 um (rows 8.64 um)", "8.424 um (rows 8.64 um)", "8.424 um (rows 8.64 um)"
+   "static IR drop, tile / top", "1.2% / 1.8% (3% together)", "0.26% / 1.0%", "0.33% / 1.11%", "0.21% / 0.55%", "0.20% / 0.54%"
+   "tile views against the routed tile", "10 ps", "7.8 ps (SS), 5.1 ps (TT), 3.6 ps (FF)", "6.8 ps (SS), 4.6 ps (TT), 2.9 ps (FF)", "7.0 ps (SS), 4.4 ps (TT), 2.8 ps (FF)", "7.0 ps (SS), 4.4 ps (TT), 2.6 ps (FF)"
+   "chain outputs on their inputs' layer and offset", "every port", "99 of 99 on M4, 990 of 990 aligned at the top", "99 of 99 on M4, 990 of 990 aligned at the top", "99 of 99 on M4, 990 of 990 aligned at the top", "99 of 99 on M4, 990 of 990 aligned at the top"
+   "throughput", "25 cycles a crossing", "25", "25", "25", "25"
+   "first result word", "64 cycles", "61", "61 (54.9 ns)", "61", "61"
+   "size, tile / top", "about 27,000 / 12,000 cells (estimate)", "16,842 / 6,102 (16,895 / 6,078) synthesized at ``PAIRS_KEPT`` = 6", "17,016 / 6,087 synthesized", "16,505 / 6,061 synthesized", "16,505 / 6,060 synthesized at ``PAIRS_KEPT`` = 6 (sign-off's count), and 24 / 16 spare groups"
+   "hand-off set against sign-off", "2 ps", "worst setup and hold within 1.5 ps in both modes at every corner", "within 0.3 ps", "within 2.0 ps (timed in OpenSTA)", "within 1.5 ps (timed in OpenSTA)"
+   "sign-off, tile", "SIGNOFF PASS", "SIGNOFF PASS with the release bars, 29 checks (28)", "SIGNOFF PASS with the release bars, 29 checks", "SIGNOFF PASS with the release bars, 29 checks", "SIGNOFF PASS with the release bars, 29 checks"
+   "sign-off, top", "SIGNOFF PASS", "SIGNOFF PASS with the release bars, 31 checks (30)", "SIGNOFF PASS with the release bars, 31 checks", "SIGNOFF PASS with the release bars, 31 checks", "SIGNOFF PASS with the release bars, 31 checks"
+   "power at TT on the workload, tile / block", "7.84 mW / 97.17 mW (power recovery)", "8.711 mW / 107.97 mW", "9.742 mW / 120.71 mW", "4.804 mW / 61.055 mW", "4.698 mW / 59.810 mW"
