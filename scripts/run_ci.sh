@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks in five lanes of five jobs on the machine's 15 cores; every step runs, and
-# any failure fails the whole.
+# Landing checks in five lanes on the machine's 15 cores (4, 4, 5, 5 and 8 jobs); every step
+# runs, and any failure fails the whole.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -49,20 +49,19 @@ step eco-sources make eco-sources
 step lp-sources make lp-sources
 step metal-sources make metal-sources
 
-# Lanes 1 and 2, on five jobs each: the top's function checks of releases 1.0 and 1.1, whose
-# mutants take longest
+# Lanes 1 and 2, on four jobs each: the top's function checks of releases 1.0 and 1.1
 # The 0.9 ns grade's lock and design checks follow on these lanes. The grade's bench, coverage
 # and mutants are left out: its design files give exactly the bench files, runs, seconds and
 # instance of the 1.1 ones, whose checks run here.
-( step top-function signoff_partial 5 build/signoff/ci-top-function signoff/dms_top.toml --only lock,design,bench,coverage,mutants
-  step grade-top-design signoff_partial 5 build/signoff/ci-top-fast-design signoff/dms_top_fast.toml --only lock,design ) &
+( step top-function signoff_partial 4 build/signoff/ci-top-function signoff/dms_top.toml --only lock,design,bench,coverage,mutants
+  step grade-top-design signoff_partial 4 build/signoff/ci-top-fast-design signoff/dms_top_fast.toml --only lock,design ) &
 lanes=$!
-( step top-eco-function signoff_partial 5 build/signoff/ci-top-eco-function signoff/dms_top_eco.toml --only lock,design,bench,coverage,mutants
-  step grade-tile-design signoff_partial 5 build/signoff/ci-tile-fast-design signoff/dms_tile_fast.toml --only lock,design
-  step lp-top-design signoff_partial 5 build/signoff/ci-top-lp-design signoff/dms_top_lp.toml --only lock,design ) &
+( step top-eco-function signoff_partial 4 build/signoff/ci-top-eco-function signoff/dms_top_eco.toml --only lock,design,bench,coverage,mutants
+  step grade-tile-design signoff_partial 4 build/signoff/ci-tile-fast-design signoff/dms_tile_fast.toml --only lock,design
+  step lp-top-design signoff_partial 4 build/signoff/ci-top-lp-design signoff/dms_top_lp.toml --only lock,design ) &
 lanes="$lanes $!"
 
-# Lane 4: the power recovery, then the spare-cell base. The recovered tile through global
+# Lane 4, on five jobs: the power recovery, then release 1.5. The recovered tile through global
 # placement with the floorplan and scan check and the proof against the recovered RTL, its
 # tile's views for the top's synthesis, the early run of each level, then the function checks
 # of the recovered RTL, which differs from 1.1's in the tile alone, and the echo bench on it.
@@ -74,16 +73,6 @@ lanes="$lanes $!"
   step lp-top-early signoff_partial 5 build/signoff/ci-top-lp-early signoff/dms_top_lp.toml --early build/dms_top_lp/synth.v
   step lp-tile-function signoff_partial 5 build/signoff/ci-tile-lp-function signoff/dms_tile_lp.toml --only lock,design,bench,coverage,mutants
   step echo-bench-lp locked_make echo-bench-lp
-  # The spare-cell base on the same lane: the lock and design checks of both levels, whose
-  # sources and benches are the recovered part's, checked above; its tile through global
-  # placement with the floorplan, scan and spare check and the proof against the recovered
-  # RTL; its tile's views for the top's synthesis; and the early run of each level
-  step spare-tile-design signoff_partial 5 build/signoff/ci-tile-spare-design signoff/dms_tile_spare.toml --only lock,design
-  step spare-top-design signoff_partial 5 build/signoff/ci-top-spare-design signoff/dms_top_spare.toml --only lock,design
-  step spare-tile-layout locked_make tile-spare-ci
-  step spare-tile-early signoff_partial 5 build/signoff/ci-tile-spare-early signoff/dms_tile_spare.toml --early build/dms_tile_spare/global.def
-  step spare-top-synthesis locked_make top-spare-synth tile-spare-views
-  step spare-top-early signoff_partial 5 build/signoff/ci-top-spare-early signoff/dms_top_spare.toml --early build/dms_top_spare/synth.v
   # Release 1.5 on the same lane: the lock and design checks of both levels, the proof of the
   # patched tile's synthesized netlist, the early run of each level on its synthesized netlist
   # (the top's over the views of the tile changed in metal on the rebuilt base), and the
@@ -97,11 +86,13 @@ lanes="$lanes $!"
   step metal-tile-function signoff_partial 5 build/signoff/ci-tile-metal-function signoff/dms_tile_metal.toml --only bench,coverage,mutants ) &
 lanes="$lanes $!"
 
-# Lane 5: the top's function checks of release 1.5, whose bench and mutants cover both rules
-( step metal-top-function signoff_partial 5 build/signoff/ci-top-metal-function signoff/dms_top_metal.toml --only bench,coverage,mutants ) &
+# Lane 5, on eight jobs: the top's function checks of release 1.5, whose bench and mutants
+# cover both rules. Its mutant check is the longest step: on five jobs among 25 it took
+# 1,587 s, and alone on 15 jobs 1,063 s.
+( step metal-top-function signoff_partial 8 build/signoff/ci-top-metal-function signoff/dms_top_metal.toml --only bench,coverage,mutants ) &
 lanes="$lanes $!"
 
-# Lane 3, also on five jobs: the tile's function checks of both releases and the echo
+# Lane 3, on five jobs: the tile's function checks of both releases and the echo
 # bench, then the tile flow through global placement with its floorplan and scan check and
 # the proof against the RTL, and the top's synthesis against the tile's views. On three jobs
 # this lane ran 4 minutes longer than the other two.
@@ -120,6 +111,17 @@ step grade-tile-layout locked_make tile-fast-ci
 step grade-tile-early signoff_partial 5 build/signoff/ci-tile-fast-early signoff/dms_tile_fast.toml --early build/dms_tile_fast/global.def
 step grade-top-synthesis locked_make top-fast-synth tile-fast-views
 step grade-top-early signoff_partial 5 build/signoff/ci-top-fast-early signoff/dms_top_fast.toml --early build/dms_top_fast/synth.v
+
+# The spare-cell base on the same lane: the lock and design checks of both levels, whose
+# sources and benches are the recovered part's, checked on lane 4; its tile through global
+# placement with the floorplan, scan and spare check and the proof against the recovered
+# RTL; its tile's views for the top's synthesis; and the early run of each level
+step spare-tile-design signoff_partial 5 build/signoff/ci-tile-spare-design signoff/dms_tile_spare.toml --only lock,design
+step spare-top-design signoff_partial 5 build/signoff/ci-top-spare-design signoff/dms_top_spare.toml --only lock,design
+step spare-tile-layout locked_make tile-spare-ci
+step spare-tile-early signoff_partial 5 build/signoff/ci-tile-spare-early signoff/dms_tile_spare.toml --early build/dms_tile_spare/global.def
+step spare-top-synthesis locked_make top-spare-synth tile-spare-views
+step spare-top-early signoff_partial 5 build/signoff/ci-top-spare-early signoff/dms_top_spare.toml --early build/dms_top_spare/synth.v
 
 wait $lanes
 
