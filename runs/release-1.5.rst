@@ -103,6 +103,8 @@ counted, and 24 of the tile's 312 listed cells and 16 of the top's 208 are
 ties.
 
 Not run. No DRC window draw beyond sign-off's own was made on 1.5's
-layouts. CI was not run within this build; it was measured alone on a clean
-clone of ``c699829``, whose checks the release commit keeps (README,
+layouts. CI was not run within this build. Measured alone on a clean
+clone, it took 26.3 minutes (1,580 s) on ``c699829``, whose checks the
+release commit keeps, and 25.1 minutes (1,505 s) on ``f34162c``, which
+only spreads the same 39 steps over the lanes in another way (README,
 Building and testing).
