@@ -220,7 +220,9 @@ against 59.810; every other timing, clock and drop figure is 1.4's but
 the aclk insertion at SS, 399.9 against 400.0 ps. The
 first release build of 1.5, of ``5e3a374``, had stopped on 1.5's tile for
 want of the patched synthesis, which ``make metal`` now builds (run record
-``release-1.5-1``). The README's targets table gives 1.5's figures.
+``release-1.5-1``). The README's targets table gives 1.5's figures. After
+``5f73731``, the commits changed the documents, the run records and the
+sharing of CI's steps among its lanes alone.
 
 Targets and results of earlier releases
 ---------------------------------------
