@@ -95,10 +95,13 @@ skew, ``clk`` / ``aclk``    100 ps      34.3 /    43.2 /    50.1 /
 The AXI master must run on a 500 MHz clock derived from the same source as
 ``clk`` and aligned to ``axi_phase``: an ``aclk`` rising edge follows every
 ``clk`` cycle in which ``axi_phase`` is high, and the master drives and
-samples the ``s_axi_*`` ports on those edges. While both resets are low
-``axi_phase`` stays low. The first ``aclk`` edge comes two ``clk`` edges
-after the edge that samples ``rst_n`` high, and the master aligns again
-then.
+samples the ``s_axi_*`` ports on those edges. Where the resets overlap as the
+specification's divider hold gives (Resets), which can happen even when the
+two ports are never low together, the divider is held and ``axi_phase``
+stays low. The first ``aclk`` edge then comes two ``clk`` edges after the
+edge that samples ``rst_n`` high, and the master re-aligns to ``axi_phase``
+after every hold. A hold that moves the phase shows as ``axi_phase`` low for
+two cycles or more.
 
 Port timing
 -----------

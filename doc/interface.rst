@@ -181,7 +181,10 @@ between.
 Writes to the settings take effect in the tiles only through a push. A push
 takes a snapshot of 0x010 to 0x058 when it starts (see the specification's
 configuration section). ``STATUS.PUSH_BUSY`` is 1 from the request until the
-push's apply has been sent and its guard time has run out.
+push's apply has been sent and its guard time has run out. With the echo
+compared, it reads 0 from a read whose data edge is E0 + 12, where E0 is the
+``clk`` edge that samples the ``cand_first`` of the crossing that carries the
+apply.
 
 Responses. A read or write of an address in the table with a matching access
 gets OKAY. A read of any other address, ``CTRL`` included, returns zero with
@@ -252,15 +255,17 @@ status counter read in the cycle it counts     The read returns the value from
                                                and the master must reset too.
 first cycle after either reset                 A transfer presented then is held
                                                off with READY low until the AXI
-                                               domain is out of reset (four
-                                               ``aclk`` edges after its release)
-                                               and the core reset has ended. It
-                                               is then accepted in the normal
-                                               two cycles, and none is lost.
-first cycle after ``rst_n`` ends               A ``cand_first`` sampled in the
-                                               first cycle after the edge that
-                                               first samples ``rst_n`` high is
-                                               accepted.
+                                               domain is out of reset and the
+                                               core reset has ended, and none is
+                                               lost. After an AXI reset its
+                                               handshake is at the sixth
+                                               ``aclk`` edge after the
+                                               synchronized release (the
+                                               specification's AXI reset).
+``rst_n`` ends                                 A ``cand_first`` sampled at F or
+                                               later is accepted, where F is the
+                                               edge that first samples ``rst_n``
+                                               high.
 push request and ``rst_n``                     A request that got OKAY is kept
                                                through the core reset, and the
                                                push after the reset takes a new
@@ -273,11 +278,13 @@ Resets
 ``rst_n`` and ``s_axi_aresetn`` are active low and must each stay low for at
 least 16 ``clk`` cycles. What each one clears, and the push that follows it,
 is given in the specification's reset section. No port accepts a transfer or
-a crossing while the logic behind it is in reset. While both resets are
-low, ``axi_phase`` stays low and the divider is held. It starts again when
-the core reset ends, with the first ``aclk`` edge two ``clk`` edges after the
-edge that samples ``rst_n`` high. The master re-aligns to ``axi_phase``
-then.
+a crossing while the logic behind it is in reset. The divider is held,
+with ``axi_phase`` low, where the resets overlap as the specification's
+divider hold gives (Resets), which can happen even when the two ports are
+never low together. It starts again when the core reset ends, with the
+first ``aclk`` edge two ``clk`` edges after the edge that samples ``rst_n``
+high. The master re-aligns to ``axi_phase`` after every hold. A hold that
+moves the phase shows as ``axi_phase`` low for two cycles or more.
 
 Scan
 ----

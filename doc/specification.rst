@@ -341,9 +341,10 @@ A push goes as follows:
    every one of the crossing before with the old image.
 5. Tile 11's cfg output returns to the top, which compares each byte with
    the snapshot. A push with any differing byte adds one to ``ECHO_ERRORS``.
-6. A push is finished when its marked candidate has left the top at least
-   10 cycles (L + 1) before and its last echo byte has been compared. Only
-   then may the next push start, so no tile's staged image is overwritten
+6. A push is finished when its last echo byte has been compared and its
+   marked candidate left the top 8 cycles before, so that the next image
+   enters the chain head 10 cycles (L + 1) after that candidate. Only then
+   may the next push start, so no tile's staged image is overwritten
    before it is applied and no echo is compared with the next snapshot.
 
 Requests. A write of 1 to ``CTRL.PUSH`` asks for a push with a new snapshot.
@@ -369,9 +370,10 @@ moment that it is finished.
 
 Until the first apply after a core reset, the tiles use the disabled
 settings: every window is disabled, so every result word is zero. The first
-image after a core reset (its 33 bytes, with the first byte sent in the cycle
-after the core reset ends) is applied to the first crossing whose candidate
-0 enters the chain after the last byte.
+image after a core reset alone enters the chain head as its 33 bytes at F + 2
+to F + 34 (F as in Resets), so it is applied to the first crossing whose
+``cand_first`` is sampled at F + 33 or later, and the crossings before it get
+the disabled settings.
 
 Clocks
 ------
@@ -405,29 +407,34 @@ reset and completes with data from before it. The core reset registers
 fall at E + 2, so the core is in reset from the edge after that one, and
 the tiles one cycle later through their own reset register. The core reset
 ends at the edge F that first samples ``rst_n`` high, where the reset
-registers take the port directly. A ``cand_first`` sampled at F + 1 or
-later is accepted, and the tiles are out of reset before candidate 0
+registers take the port directly. A ``cand_first`` sampled at F or later
+is accepted, and the tiles are out of reset before candidate 0
 reaches them.
 
 AXI reset. The AXI domain is in reset while the synchronized
 ``s_axi_aresetn`` is low, and it stays in reset until ``aclk`` has given four
-rising edges after the synchronized signal has gone high. Its READY and VALID
+rising edges after the synchronized signal has gone high. The AXI registers
+are still reset at the fourth of these edges, so a waiting transfer has its
+handshake at the sixth (R + 12 or R + 13 for a port first sampled high at
+R), and the same count follows a hold. Its READY and VALID
 outputs are low from the first ``aclk`` edge after the synchronized signal
 goes low (two or three ``clk`` edges after the edge that samples the port
 low, plus up to one for the ``aclk`` phase).
 
-Divider hold. From the third ``clk`` edge at which both the sampled ``rst_n``
-and the synchronized ``s_axi_aresetn`` are low, the divider is held: its
-phase register is cleared and its gate passes every ``clk`` pulse, so the
-AXI domain takes its reset even where the divider's phase is unknown, as at
-power-up, and ``axi_phase`` stays low. Nothing in the AXI domain but its
-reset acts then, since the master and the core are in reset too. The hold
-ends at the edge F at which the core reset ends, whichever reset is released
-first. The first ``aclk`` rising edge of the divided clock after the hold is
-at F + 2, and ``axi_phase`` is high in the cycle before it. The AXI domain
-then leaves its reset four ``aclk`` edges after both the hold and the
-synchronized ``s_axi_aresetn`` have ended. A master re-aligns to
-``axi_phase`` after every reset of both.
+Divider hold. The divider is held from edge Y + 2 until F, where Y is an
+edge that samples ``s_axi_aresetn`` low and ``rst_n`` is sampled low at Y + 1
+and Y + 2, so also when ``rst_n`` is first sampled low at the edge that first
+samples ``s_axi_aresetn`` high. In the hold its phase register is cleared and
+its gate passes every ``clk`` pulse, so the AXI domain takes its reset even
+where the divider's phase is unknown, as at power-up, and ``axi_phase`` stays
+low. Nothing in the AXI domain but its reset acts then, since the hold keeps
+the AXI domain in reset and the core is in reset too. The first ``aclk``
+rising edge of the divided clock after the hold is at F + 2, and
+``axi_phase`` is high in the cycle before it. The AXI domain then leaves its
+reset four ``aclk`` edges after both the hold and the synchronized
+``s_axi_aresetn`` have ended. A master re-aligns to ``axi_phase`` after every
+hold. A hold that moves the phase shows as ``axi_phase`` low for two cycles
+or more.
 
 =====================  ==================================================
 reset                  effect
@@ -449,8 +456,9 @@ alone                  snapshot return to their defaults, and a running
                        push is dropped. Crossings go on, and the status
                        counters and ``STATUS.FRAMING_ERROR`` are kept.
                        The defaults are pushed after the reset.
-both                   Once both are sampled low, the divider is held
-                       until the core reset ends, with its phase cleared.
+both                   Where they overlap as the divider hold below
+                       gives, the divider is held until the core reset
+                       ends, with its phase cleared.
                        One push of the defaults follows, after both have
                        ended.
 =====================  ==================================================
