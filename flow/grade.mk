@@ -173,6 +173,10 @@ $(eval $(call fast_stage,$(FAST_TOP),routed,$(FAST_TOP)/clock.odb,flow/dms_top/r
 $(eval $(call fast_stage,$(FAST_TOP),eco,$(FAST_TOP)/routed.odb,flow/dms_top/eco.tcl,top_layout_stage_corners,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW),$(FAST_TOP_STAMPED) $(FAST_TOP_CORNER_VIEWS) $(FAST_TOP)/routed.spef,$(FAST_TOP_SETTINGS)))
 $(eval $(call fast_stage,$(FAST_TOP),final,$(FAST_TOP)/eco.odb,flow/dms_top/finish.tcl,top_layout_stage_corners,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW),$(FAST_TOP_STAMPED) $(FAST_TOP_CORNER_VIEWS),$(FAST_TOP_SETTINGS)))
 
+# The stages from the clock tree on time the tile at FF too: its fast view must be there
+# before the stamp reads it.
+$(foreach stage,clock routed eco final,$(FAST_TOP)/$(stage).sha): $(FAST_TOP_CORNER_VIEWS)
+
 # GDS: the top's own cells, the tiles as empty cells of their abstract's size, and the
 # grade's tile GDS in their place. The tile's abstract joins the one list of LEFs, since a
 # second --lef would replace the first.

@@ -155,6 +155,10 @@ $(eval $(call lp_stage,$(LP_TOP),routed,$(LP_TOP)/clock.odb,flow/dms_top/route.t
 $(eval $(call lp_stage,$(LP_TOP),eco,$(LP_TOP)/routed.odb,flow/dms_top/eco.tcl,top_layout_stage_corners,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW),$(LP_TOP_STAMPED) $(LP_TOP_CORNER_VIEWS) $(LP_TOP)/routed.spef,$(LP_TOP_SETTINGS)))
 $(eval $(call lp_stage,$(LP_TOP),final,$(LP_TOP)/eco.odb,flow/dms_top/finish.tcl,top_layout_stage_corners,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW),$(LP_TOP_STAMPED) $(LP_TOP_CORNER_VIEWS),$(LP_TOP_SETTINGS)))
 
+# The stages from the clock tree on time the tile at FF too: its fast view must be there
+# before the stamp reads it.
+$(foreach stage,clock routed eco final,$(LP_TOP)/$(stage).sha): $(LP_TOP_CORNER_VIEWS)
+
 # GDS: the top's own cells with the trunk's SLVT buffers, the tiles as empty cells of their
 # abstract's size, and the recovered tile's GDS in their place
 LP_TOP_GDS_VIEWS := --tech $(KIT)/KLayout/asap7.lyt \

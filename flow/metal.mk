@@ -166,6 +166,11 @@ $(eval $(call metal_stage,$(METAL_TOP),load,$(METAL_TOP)/start.odb,flow/metal/to
 $(METAL_TOP)/load.odb: private LAYOUT_THREADS := 4
 $(METAL_TOP)/final.sha: $(METAL_TOP)/load.odb
 
+# The stages read the changed tile's views, the final one at FF too: they must be there
+# before the stamps read them.
+$(METAL_TOP)/load.sha: $(METAL_TOP_VIEWS)
+$(METAL_TOP)/final.sha: $(METAL_TOP_CORNER_VIEWS)
+
 # The patched tile's synthesized netlist against the patched RTL, for CI
 .PHONY: tile-metal-synth-equivalence
 tile-metal-synth-equivalence: $(METAL_TILE)/synth-equivalence/pass

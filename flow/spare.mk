@@ -136,6 +136,10 @@ $(eval $(call spare_stage,$(SPARE_TOP),routed,$(SPARE_TOP)/clock.odb,flow/dms_to
 $(eval $(call spare_stage,$(SPARE_TOP),eco,$(SPARE_TOP)/routed.odb,flow/dms_top/eco.tcl,top_layout_stage_corners,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW),$(SPARE_TOP_STAMPED) $(SPARE_TOP_CORNER_VIEWS) $(SPARE_TOP)/routed.spef,$(SPARE_TOP_SETTINGS)))
 $(eval $(call spare_stage,$(SPARE_TOP),final,$(SPARE_TOP)/eco.odb,flow/dms_top/finish.tcl,top_layout_stage_corners,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW),$(SPARE_TOP_STAMPED) $(SPARE_TOP_CORNER_VIEWS),$(SPARE_TOP_SETTINGS)))
 
+# The stages from the clock tree on time the tile at FF too: its fast view must be there
+# before the stamp reads it.
+$(foreach stage,clock routed eco final,$(SPARE_TOP)/$(stage).sha): $(SPARE_TOP_CORNER_VIEWS)
+
 # GDS: the top's own cells with the trunk's SLVT buffers, the tiles as empty cells of their
 # abstract's size, and the spare tile's GDS in their place
 SPARE_TOP_GDS_VIEWS := --tech $(KIT)/KLayout/asap7.lyt \
