@@ -150,7 +150,8 @@ waits for no other starts within 16 ``clk`` cycles of that handshake.
 ``STATUS.FRAMING_ERROR`` (release 1.5 on) is sticky. It is set at the
 ``clk`` edge at which ``FRAMING_ERRORS`` counts an ignored ``cand_first``,
 and it stays set until a read of ``STATUS`` takes its data, at the ``aclk``
-edge that ends the cycle in which ``s_axi_arready`` is high. That read
+edge that ends the cycle in which ``s_axi_arready`` is high, with
+``s_axi_arvalid`` high at that edge. That read
 returns the flag and clears it at the same edge. If a ``cand_first`` is
 counted at that very edge, the set wins: the read returns the flag as it
 was before the edge (0, if nothing had set it), and the flag reads 1 on the
@@ -159,7 +160,7 @@ next read. Every read of ``STATUS`` clears the flag, a poll of
 of each value that it reads, or read ``FRAMING_ERRORS`` instead. A core
 reset (``rst_n``) clears the flag at the same edge as the counters, and an
 AXI reset alone keeps it, since no read takes data while the AXI domain is
-in reset. The flag's register has no reset pin, so it is known only once a
+in reset or once the master has dropped ``s_axi_arvalid``. The flag's register has no reset pin, so it is known only once a
 core reset has run, like every register of the core after power-up.
 
 The read clears the flag when it takes its data, not when the master takes
@@ -199,13 +200,16 @@ The slave handles one write and one read at a time, independently.
 
 * Write. ``s_axi_awready`` and ``s_axi_wready`` rise together, for one cycle,
   in the cycle after both ``s_axi_awvalid`` and ``s_axi_wvalid`` have been
-  seen high while no write response is owed. The write takes effect at that
-  handshake, and ``s_axi_bvalid`` rises in the next cycle and stays high
-  until ``s_axi_bready``. A write whose address and data come in different
+  seen high while no write response is owed. The handshake is the ``aclk``
+  edge that ends that cycle, where both VALIDs must still be high. The write
+  takes effect at that handshake, and ``s_axi_bvalid`` rises in the next
+  cycle and stays high until ``s_axi_bready``. A write whose address and data come in different
   cycles waits until both are valid.
 * Read. ``s_axi_arready`` rises for one cycle in the cycle after
   ``s_axi_arvalid`` has been seen high while no read response is owed. The
-  read data are taken at that handshake, and ``s_axi_rvalid`` rises in the
+  handshake is the ``aclk`` edge that ends that cycle, where
+  ``s_axi_arvalid`` must still be high. The read data are taken at that
+  handshake, and ``s_axi_rvalid`` rises in the
   next cycle and stays high, with ``s_axi_rdata`` and ``s_axi_rresp`` held,
   until ``s_axi_rready``.
 * Back pressure. While a response waits for its READY, the slave takes no
@@ -253,6 +257,10 @@ status counter read in the cycle it counts     The read returns the value from
                                                most four ``clk`` edges after the
                                                edge that samples the port low),
                                                and the master must reset too.
+                                               A READY cycle that ends after the
+                                               master has dropped its VALIDs
+                                               takes no transfer, and no RVALID
+                                               or BVALID follows it.
 first cycle after either reset                 A transfer presented then is held
                                                off with READY low until the AXI
                                                domain is out of reset and the

@@ -1,12 +1,14 @@
-Release 1.5: a change in metal alone
+Release 1.6: a change in metal alone
 ====================================
 
-Release 1.5 changes two rules on the spare-cell base, in metal alone: a close
-pair is a duplicate only when both candidates carry one charge, and
-``STATUS`` bit 1 is the sticky ``FRAMING_ERROR`` flag. The specification
-(Pairs, Framing and Metal-only change) and the interface description give
-the rules; this folder holds the patches that make applies to a copy of the
-base's sources.
+Release 1.6 changes three rules on the spare-cell base, in metal alone: a
+close pair is a duplicate only when both candidates carry one charge,
+``STATUS`` bit 1 is the sticky ``FRAMING_ERROR`` flag, and the AXI slave
+takes a read or a write only where its VALIDs are high at the edge that ends
+the READY cycle. The specification (Pairs, Framing and Metal-only change)
+and the interface description give the rules; this folder holds the patches
+that make applies to a copy of the base's sources. Release 1.5 had the first
+two rules, and its sources are these at commit ``5f73731``.
 
 RTL
 ---
@@ -23,8 +25,13 @@ module                    change
 ``dms_status``            the framing flag: set with the framing increment, cleared by
                           ``status_read``, 0 in core reset, no reset of its own
 ``dms_registers``         ``status_selected`` out, and the flag as ``STATUS`` bit 1
-``dms_axi_slave``         ``read_taken``: ``read_ready`` outside AXI reset, high in the
-                          ``aclk`` cycle whose closing edge loads ``RDATA``
+``dms_axi_slave``         the handshakes: a read loads ``RDATA`` and ``read_failed`` and
+                          raises ``RVALID`` only where ``s_axi_arvalid`` is high at the
+                          edge that ends the ``s_axi_arready`` cycle, and a write
+                          reaches the register file and raises ``BVALID`` only where
+                          ``s_axi_awvalid`` and ``s_axi_wvalid`` are high at the edge
+                          that ends the ``s_axi_awready`` cycle; ``read_taken`` is the
+                          read handshake outside AXI reset
 ``dms_top``               ``status_read`` = ``read_taken``, ``status_selected`` and
                           ``axi_phase``, so the flag clears at that ``aclk`` edge only
 ========================  ==============================================================
@@ -33,24 +40,31 @@ module                    change
 handshake lasts a whole ``aclk`` cycle: without it the flag would clear at
 the middle ``clk`` edge and the read would return 0. ``read_taken`` carries
 ``axi_reset_n`` for the same reason, since a read whose ``aclk`` edge falls
-in AXI reset takes no data.
+in AXI reset takes no data. A master in reset drops its VALIDs at once, two
+to four ``clk`` edges before the synchronized reset reaches the slave, so
+the slave reads the VALIDs again at the edge that ends the READY cycle.
+``s_axi_arvalid`` then reaches the flag through ``read_taken``, and the
+top's constraints give that path the whole ``aclk`` period, since
+``axi_phase`` gates it at the middle ``clk`` edge.
 
 Layout
 ------
 
 The change is made on the released 1.4 databases by ``flow/metal/tile.tcl``
-and ``flow/metal/top.tcl``, with no cell added, removed, moved or resized.
-Each stage checks the base's instance digest first. The gates that each
+and, at the top, by ``flow/metal/top.tcl`` (the flag) and then
+``flow/metal/handshake.tcl`` (the handshakes) on its result, with no cell
+added, removed, moved or resized. Each stage checks the base's instance
+digest first. The gates that each
 level uses, and why, are in the specification (Metal-only change); the run
-records ``metal-tile-1`` and ``metal-top-1`` give the spares, nets and
-timing. ``flow/metal/top_load.tcl`` times the status counters with the
+records ``metal-tile-1``, ``metal-top-1`` and ``metal-handshake-1`` give the
+spares, nets and timing. ``flow/metal/top_load.tcl`` times the status counters with the
 flag's load on the released top before the top's stage runs.
 
 Model and testbench
 -------------------
 
 ``bench.patch`` brings the reference model and the testbench of release 1.1
-to the two rules of this release. make applies it after ``rtl.patch`` to the
+to the three rules of this release. make applies it after ``rtl.patch`` to the
 copy in ``build/metal/sources``, which both sign-off configurations of the
 release read. It changes ``model/dms_model_pkg.sv`` and ``tb/dms_tb.sv`` and
 nothing else, and the bench stays at the pins of ``dms_top``.
@@ -70,9 +84,12 @@ fix that lag. It keeps the lags that every read so far allows, from reads of
 ``STATUS`` and of ``FRAMING_ERRORS`` alike, and a read that fits none of them
 fails. The flag and the counter must therefore agree on one edge. A read
 counts as taken at the edge that ends its ``s_axi_arready`` cycle when
-``s_axi_rvalid`` is high in the next cycle. Under an AXI reset the master may
-already have dropped ``s_axi_arvalid`` at that edge, and the slave still
-takes the read unless its own reset acts there.
+``s_axi_arvalid`` is still high at that edge and ``s_axi_rvalid`` is high
+in the next cycle, since the slave's own reset may act at that edge. Two
+assertions in every run fail when ``s_axi_rvalid`` follows an
+``s_axi_arready`` cycle that ended with ``s_axi_arvalid`` low, or
+``s_axi_bvalid`` an ``s_axi_awready`` cycle that ended with either write
+VALID low.
 
 The sign-off bench may have twelve runs, and the 1.1 bench already has
 twelve. So the duplicate run is extended in place, and the new flag run
@@ -119,14 +136,25 @@ plusargs                                  what the run checks
                                           read, which must return 1 unless the read
                                           under the reset took its data. Both resets
                                           together with the flag set, then a read in
-                                          the first cycle after them.
+                                          the first cycle after them. With the flag
+                                          set, a read of ``STATUS`` and a write of
+                                          ``WIN_CTRL[0]`` whose master drops its
+                                          VALIDs with ``s_axi_aresetn``, first
+                                          sampled low at the edge that ends the READY
+                                          cycle and at the one before: after the
+                                          reset ``STATUS`` must return the flag,
+                                          ``FRAMING_ERRORS`` its count and
+                                          ``WIN_CTRL[0]`` its default, and a push
+                                          must leave window 0 empty.
 ========================================  ==========================================
 
 Each run checks its own coverage and fails when it misses a case: a count on
 a read's edge for every lag still open, a read taken before a core reset and
-one held past it, and a flag kept through an AXI reset as well as a read
-taken under one. Both runs pass at ``PAIRS_KEPT`` 3, 4 and 6, and each takes
-less than a second of the simulator's time.
+one held past it, a flag kept through an AXI reset as well as a read
+taken under one, and a ``STATUS`` read and a write withdrawn by the AXI
+reset in each ``clk`` cycle of their READY cycle. Both runs pass at
+``PAIRS_KEPT`` 3, 4 and 6, and each takes less than a second of the
+simulator's time.
 
 The mutant survivors of both levels are those of 1.3 and 1.4, none in the
 changed logic. ``cand_active`` stuck on in lane 0's pair slot of the tile

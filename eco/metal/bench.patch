@@ -1,6 +1,6 @@
 --- a/model/dms_model_pkg.sv
 +++ b/model/dms_model_pkg.sv
-@@ -196,9 +196,13 @@
+@@ -196,9 +196,13 @@ package dms_model_pkg;
      endfunction
  
      // The sorter can send one muon twice, and the pair of the two copies, within one step in
@@ -16,7 +16,7 @@
               && p.mass >= s.low[w] && p.mass <= s.high[w]
               && (!s.opposite[w] || p.opposite_charge);
      endfunction
-@@ -253,6 +257,17 @@
+@@ -253,6 +257,17 @@ package dms_model_pkg;
        return r;
      endfunction
  
@@ -36,7 +36,7 @@
        return $sformatf("(%0d,%0d) pt_sum %0d mass %0d.%0d", word[24:20], word[19:15], word[34:25],
 --- a/tb/dms_tb.sv
 +++ b/tb/dms_tb.sv
-@@ -310,6 +310,13 @@
+@@ -310,6 +310,13 @@ module dms_tb;
    longint phi_edges [$];
    longint window_edges [WINDOWS][$];
  
@@ -50,7 +50,7 @@
    // Outputs
    bit frame_active = 1'b0;
    int frame_index = 0;
-@@ -338,6 +345,9 @@
+@@ -338,6 +345,9 @@ module dms_tb;
      bit          busy_may_be_0;
      bit          busy_may_be_1;
      longint      taken;
@@ -60,7 +60,7 @@
    } read_expect_t;
  
    read_expect_t read_queue [$];
-@@ -454,6 +464,11 @@
+@@ -454,6 +464,11 @@ module dms_tb;
      e.busy_may_be_0 = 1'b0;
      e.busy_may_be_1 = 1'b0;
      e.taken = n;
@@ -72,7 +72,7 @@
      if (settings_address(address, w, field)) begin
        e.low = settings_value(mirror, w, field);
        e.high = e.low;
-@@ -468,6 +483,7 @@
+@@ -468,6 +483,7 @@ module dms_tb;
        e.low = window_count_before(w, n - COUNT_SLACK);
        e.high = window_count_before(w, n + 1);
      end else if (word == FRAMING_ERRORS) begin
@@ -80,7 +80,7 @@
        e.low = count_before(framing_edges, n - 1 - COUNT_SLACK);
        e.high = count_before(framing_edges, n - 1);
      end else if (word == PHI_ERRORS) begin
-@@ -486,17 +502,41 @@
+@@ -486,17 +502,41 @@ module dms_tb;
      return e;
    endfunction
  
@@ -123,7 +123,7 @@
        if (data[0] === 1'b0) busy_seen_clear(e.taken);
      end else if ($isunknown(data) || data < e.low || data > e.high) begin
        if (e.low == e.high) begin
-@@ -505,6 +545,10 @@
+@@ -505,6 +545,10 @@ module dms_tb;
          fail($sformatf("read of 0x%03h taken at edge %0d: %0d, expected %0d to %0d", e.address, e.taken, data,
                         e.low, e.high));
        end
@@ -134,14 +134,14 @@
      end
    endfunction
  
-@@ -987,6 +1031,25 @@
+@@ -987,6 +1031,54 @@ module dms_tb;
      end
    endfunction
  
 +  // A read of STATUS clears the flag at the edge that ends its ARREADY cycle, with the address
-+  // that the slave saw with ARVALID at the edge before. Under s_axi_aresetn the master may
-+  // have dropped ARVALID by then, and the slave takes the read unless its own reset acts at
-+  // that edge, which RVALID in the next cycle tells.
++  // that the slave saw with ARVALID at the edge before, when ARVALID is still high at that
++  // edge. Under s_axi_aresetn the master may have dropped it by then, and the slave's own
++  // reset may act at that edge, so RVALID in the next cycle confirms the read.
 +  bit read_seen = 1'b0;
 +  logic [11:0] read_address_seen = '0;
 +  longint status_read_pending = -1;
@@ -152,23 +152,53 @@
 +      last_status_read = status_read_pending;
 +    end
 +    status_read_pending = -1;
-+    if (s_axi_arready === 1'b1 && read_seen && {read_address_seen[11:2], 2'b00} == STATUS) status_read_pending = n;
++    if (s_axi_arready === 1'b1 && s_axi_arvalid === 1'b1 && read_seen && {read_address_seen[11:2], 2'b00} == STATUS) begin
++      status_read_pending = n;
++    end
 +    read_seen = s_axi_arvalid === 1'b1;
 +    read_address_seen = s_axi_araddr;
 +  endfunction
 +
++  // Transfers withdrawn under s_axi_aresetn: READY high at an aclk edge whose VALIDs the
++  // master has dropped, indexed by the clk edges from the one that first sampled the port low
++  // to that aclk edge (0 or 1, the two clk cycles of the READY cycle). Reads count only with
++  // STATUS addressed.
++  bit status_read_withdrawn [2] = '{default: 1'b0};
++  bit write_withdrawn [2] = '{default: 1'b0};
++
++  function automatic void note_withdrawn(input longint n);
++    longint phase;
++    if (s_axi_aresetn === 1'b1) return;
++    phase = n - axi_fall;
++    if (phase < 0 || phase > 1) return;
++    if (s_axi_arready === 1'b1 && s_axi_arvalid === 1'b0 && read_seen
++        && {read_address_seen[11:2], 2'b00} == STATUS) begin
++      status_read_withdrawn[phase] = 1'b1;
++    end
++    if (s_axi_awready === 1'b1 && s_axi_awvalid === 1'b0 && s_axi_wvalid === 1'b0) write_withdrawn[phase] = 1'b1;
++  endfunction
++
++  // A READY cycle that ends with its VALIDs low is no handshake, so no response may follow it
++  withdrawn_read_unanswered: assert property (@(posedge aclk) disable iff (!phase_armed)
++    s_axi_arready && !s_axi_arvalid |=> !s_axi_rvalid)
++    else fail("RVALID after an ARREADY cycle that ended with ARVALID low");
++  withdrawn_write_unanswered: assert property (@(posedge aclk) disable iff (!phase_armed)
++    s_axi_awready && !(s_axi_awvalid && s_axi_wvalid) |=> !s_axi_bvalid)
++    else fail("BVALID after an AWREADY cycle that ended with AWVALID or WVALID low");
++
    // ------------------------------------------------------------------------------------------
    // Driver of the core-clock inputs for the next rising edge
  
-@@ -1048,6 +1111,7 @@
+@@ -1048,6 +1140,8 @@ module dms_tb;
                   s_axi_arready, s_axi_rvalid, s_axi_rready, s_axi_araddr, s_axi_rdata);
        end
        observe_axi(n);
++      note_withdrawn(n);
 +      note_status_read(n);
      end
      cycle <= n;
    end
-@@ -1890,12 +1954,20 @@
+@@ -1890,12 +1984,20 @@ module dms_tb;
      bit opposite;
    } planned_pair_t;
  
@@ -191,7 +221,7 @@
    int outside_shown = 0;
    logic [16:0] distance_bits = '0;
    int style_uses [4];
-@@ -1927,11 +1999,13 @@
+@@ -1927,11 +2029,13 @@ module dms_tb;
      return pair;
    endfunction
  
@@ -210,7 +240,7 @@
    function automatic void plan_duplicates(input int round, input int c, output planned_pair_t pairs [$]);
      planned_pair_t pair;
      bit used [CANDIDATES];
-@@ -1969,7 +2043,7 @@
+@@ -1969,7 +2073,7 @@ module dms_tb;
        pair.deta = dup_deta[kind];
        pair.fphi = dup_fphi[kind];
        pair.style = dup_style[kind];
@@ -219,7 +249,7 @@
        pairs.push_back(pair);
        if (anchors[j] == c && beside >= 0) begin
          pair.a = beside;
-@@ -1982,8 +2056,10 @@
+@@ -1982,8 +2086,10 @@ module dms_tb;
      end
      if (c == 11) return;
  
@@ -232,7 +262,7 @@
        kind = (2 * c + j + round) % 6;
        pairs.push_back(free_pair(used, near_deta[kind], near_fphi[kind], near_style[kind]));
      end
-@@ -2072,6 +2148,13 @@
+@@ -2072,6 +2178,13 @@ module dms_tb;
      return count;
    endfunction
  
@@ -246,7 +276,7 @@
    // Checks that every planned pair shows in a window, or would show there if it were no
    // duplicate. With note set it also counts what the crossing covers.
    function automatic bit duplicates_hold(input planned_pair_t pairs [$], input bit only,
-@@ -2081,6 +2164,7 @@
+@@ -2081,6 +2194,7 @@ module dms_tb;
      pair_t apart;
      bit shown;
      bit alone;
@@ -254,7 +284,7 @@
      int above;
      alone = 1'b0;
      r = dms_model::evaluate(cand, s);
-@@ -2089,21 +2173,35 @@
+@@ -2089,21 +2203,35 @@ module dms_tb;
        if (!p.valid || !p.isolated || p.distance != pairs[i].deta * pairs[i].deta + pairs[i].fphi * pairs[i].fphi) begin
          return 1'b0;
        end
@@ -293,7 +323,7 @@
            duplicate_anchor[pairs[i].a] = 1'b1;
            if (above == 0 && r.window[w]) duplicate_best = 1'b1;
            if (!r.window[w]) duplicate_only = 1'b1;
-@@ -2112,8 +2210,11 @@
+@@ -2112,8 +2240,11 @@ module dms_tb;
        if (!shown) return 1'b0;
        if (note) begin
          style_uses[pairs[i].style]++;
@@ -307,7 +337,7 @@
          end else begin
            if (p.distance <= 8) outside_shown++;
            if ($countones(p.distance >> 2) == 1) distance_bits |= 17'(p.distance >> 2);
-@@ -2187,18 +2288,32 @@
+@@ -2187,18 +2318,32 @@ module dms_tb;
  
      // What the run must have covered
      for (int w = 0; w < WINDOWS; w++) begin
@@ -343,10 +373,11 @@
    endtask
  
    // Images that the crossings of the apply sweep must tell apart
-@@ -2711,6 +2826,170 @@
+@@ -2710,6 +2855,242 @@ module dms_tb;
+     read_counters();
    endtask
  
-   // ------------------------------------------------------------------------------------------
++  // ------------------------------------------------------------------------------------------
 +  // Framing flag
 +
 +  // Ignored cand_first aimed at the edge of a read of each register, and that edge
@@ -381,9 +412,40 @@
 +    axi_read(address, response_wait, value, done);
 +  endtask
 +
++  // A read of STATUS, or a write of ENABLE and OPPOSITE to WIN_CTRL[0], whose master drops its
++  // VALIDs together with s_axi_aresetn, so that both are first sampled low at the aclk edge
++  // that ends the READY cycle (phase 0) or at the clk edge before it (phase 1). The VALIDs
++  // rise after an aclk edge, so the READY cycle ends four clk edges after that edge. The
++  // master drives the pins itself here, since its channel processes drop the VALIDs only
++  // after the edge that samples the reset.
++  task automatic withdrawn_transfer(input bit is_write, input int phase);
++    axi_view_t view;
++    longint ready_end;
++    aclk_edge(view);
++    ready_end = view.at + 4;
++    axi_reset_at(ready_end - phase, RESET_CYCLES);
++    if (is_write) begin
++      s_axi_awvalid <= 1'b1;
++      s_axi_awaddr <= win_ctrl(0);
++      s_axi_wvalid <= 1'b1;
++      s_axi_wdata <= 32'h3;
++      s_axi_wstrb <= 4'hF;
++      s_axi_bready <= 1'b1;
++    end else begin
++      s_axi_arvalid <= 1'b1;
++      s_axi_araddr <= STATUS;
++      s_axi_rready <= 1'b1;
++    end
++    wait_edge(ready_end - phase - 1);
++    if (is_write) write_idle();
++    else read_idle();
++  endtask
++
 +  task automatic run_framing_flag();
 +    logic [47:0] cand [CANDIDATES];
 +    logic [31:0] value;
++    logic [31:0] framing_count;
++    string transfer;
 +    longint start;
 +    longint taken;
 +    longint at;
@@ -503,18 +565,58 @@
 +      touch_reg(STATUS);
 +      wait_push_done();
 +    end
++
++    // A STATUS read and a WIN_CTRL[0] write withdrawn by s_axi_aresetn in each clk cycle of
++    // their READY cycle, with the flag set. Neither takes place, so the flag and the count are
++    // there after the reset, WIN_CTRL[0] reads its default, and a push of the registers leaves
++    // window 0 empty in the results.
++    for (int kind = 0; kind < 2; kind++) begin
++      for (int phase = 0; phase < 2; phase++) begin
++        if (kind == 1) transfer = "write";
++        else transfer = "read";
++        ignored_first(6 + phase);
++        read_reg(FRAMING_ERRORS, framing_count);
++        withdrawn_transfer(kind == 1, phase);
++        wait_edge(axi_low_to - 1);
++        read_reg(STATUS, value);
++        if (value !== 32'h2 && value !== 32'h3) begin
++          fail($sformatf("STATUS read after a %s withdrawn in phase %0d: 0x%08h, expected the flag", transfer,
++                         phase, value));
++        end
++        read_reg(FRAMING_ERRORS, value);
++        if (value !== framing_count) begin
++          fail($sformatf("FRAMING_ERRORS read after a %s withdrawn in phase %0d: %0d, expected %0d", transfer,
++                         phase, value, framing_count));
++        end
++        touch_reg(win_ctrl(0));
++        wait_push_done();
++        if (kind == 1) push_and_wait();
++      end
++    end
++    for (int phase = 0; phase < 2; phase++) begin
++      if (!status_read_withdrawn[phase]) begin
++        fail($sformatf("bench: no STATUS read withdrawn with s_axi_aresetn first sampled %0d edges before its aclk edge",
++                       phase));
++      end
++      if (!write_withdrawn[phase]) begin
++        fail($sformatf("bench: no write withdrawn with s_axi_aresetn first sampled %0d edges before its aclk edge",
++                       phase));
++      end
++    end
++
 +    drain();
 +    read_counters();
 +    touch_reg(STATUS);
 +    $display("bench: framing count lags open%s, %0d STATUS reads taken before a core reset and %0d after, %0d flags kept through an AXI reset, %0d reads taken under one",
 +             lag_text(lag_open), taken_before, taken_after, kept, taken_under);
++    $display("bench: STATUS reads withdrawn in phase 0 and 1: %0d %0d, writes: %0d %0d",
++             status_read_withdrawn[0], status_read_withdrawn[1], write_withdrawn[0], write_withdrawn[1]);
 +  endtask
 +
-+  // ------------------------------------------------------------------------------------------
+   // ------------------------------------------------------------------------------------------
    // Main
  
-   localparam longint WATCHDOG_CYCLES = 400000;
-@@ -2747,6 +3026,7 @@
+@@ -2747,6 +3128,7 @@ module dms_tb;
        "random_start": run_random_start();
        "soak": run_soak();
        "duplicates": run_duplicates();

@@ -1,8 +1,20 @@
 diff --git a/rtl/dms_axi_slave.sv b/rtl/dms_axi_slave.sv
-index b779380..da30831 100644
+index b779380..3570279 100644
 --- a/rtl/dms_axi_slave.sv
 +++ b/rtl/dms_axi_slave.sv
-@@ -34,7 +34,8 @@ module dms_axi_slave
+@@ -1,7 +1,9 @@
+ // AXI4-Lite slave on aclk, one write and one read at a time. READY rises for one cycle after
+ // the VALIDs have been seen while no response of that kind is owed; address and data are
+-// registered at that edge, and since AXI forbids withdrawing VALID, the READY cycle itself is
+-// the handshake. While the core is in reset READY stays low, but owed responses complete.
++// registered at that edge. A transfer takes place at the edge that ends the READY cycle only
++// where its VALIDs are still high there: a master in reset drops them, as AXI allows, before
++// the synchronized reset reaches the slave. While the core is in reset READY stays low, but
++// owed responses complete.
+ module dms_axi_slave
+   import dms_top_pkg::*;
+ (
+@@ -34,7 +36,8 @@ module dms_axi_slave
    input  logic        write_error,
    output logic [11:0] read_address,
    input  logic [31:0] read_data,
@@ -12,12 +24,52 @@ index b779380..da30831 100644
  );
  
    logic write_ready;
-@@ -95,4 +96,7 @@ module dms_axi_slave
+@@ -42,6 +45,12 @@ module dms_axi_slave
+   logic read_ready;
+   logic read_failed;
+ 
++  // The handshakes: READY with the VALIDs at the edge that ends the READY cycle
++  logic write_accepted;
++  logic read_accepted;
++  assign write_accepted = write_ready & s_axi_awvalid & s_axi_wvalid;
++  assign read_accepted = read_ready & s_axi_arvalid;
++
+   // Request registers
+   always_ff @(posedge aclk) begin
+     write_address <= s_axi_awaddr;
+@@ -58,7 +67,7 @@ module dms_axi_slave
+       write_failed <= 1'b0;
+     end else begin
+       write_ready <= s_axi_awvalid & s_axi_wvalid & !write_ready & !s_axi_bvalid & core_running;
+-      if (write_ready) begin
++      if (write_accepted) begin
+         s_axi_bvalid <= 1'b1;
+         write_failed <= write_error;
+       end else if (s_axi_bready) begin
+@@ -71,7 +80,7 @@ module dms_axi_slave
+   assign s_axi_bresp = write_failed ? RESP_SLVERR : RESP_OKAY;
+   assign s_axi_awready = write_ready;
+   assign s_axi_wready = write_ready;
+-  assign write_enable = write_ready;
++  assign write_enable = write_accepted;
+ 
+   // Read channel
+   always_ff @(posedge aclk) begin
+@@ -82,7 +91,7 @@ module dms_axi_slave
+       read_failed <= 1'b0;
+     end else begin
+       read_ready <= s_axi_arvalid & !read_ready & !s_axi_rvalid & core_running;
+-      if (read_ready) begin
++      if (read_accepted) begin
+         s_axi_rvalid <= 1'b1;
+         s_axi_rdata <= read_data;
+         read_failed <= read_error;
+@@ -95,4 +104,7 @@ module dms_axi_slave
    assign s_axi_rresp = read_failed ? RESP_SLVERR : RESP_OKAY;
    assign s_axi_arready = read_ready;
  
 +  // High while the next aclk edge loads read_data into RDATA
-+  assign read_taken = read_ready & axi_reset_n;
++  assign read_taken = read_accepted & axi_reset_n;
 +
  endmodule
 diff --git a/rtl/dms_lane.sv b/rtl/dms_lane.sv
