@@ -407,27 +407,27 @@ handoff-spare: spare tile-lp-views
 	  > build/handoff-spare/lef_changes.txt && echo "handoff-spare: the tile's abstract equals 1.3's but for its obstructions" \
 	  || { head -20 build/handoff-spare/lef_changes.txt; echo "handoff-spare: the tile's abstract differs from 1.3's"; exit 1; }
 
-# Release 1.5's set. Its tile is a drop-in for 1.4's: the abstract outside its obstructions
+# Release 1.6's set. Its tile is a drop-in for 1.4's: the abstract outside its obstructions
 # must equal the 1.4 abstract line for line. Its spare lists show the spares in use.
 .PHONY: handoff-metal
 handoff-metal: metal tile-spare-views
-	$(MAKE) handoff-set HANDOFF=build/handoff-1.5 HANDOFF_TILE=$(METAL_TILE) HANDOFF_TOP=$(METAL_TOP) HANDOFF_VIEWS=$(METAL_VIEWS) HANDOFF_TIMER=sta_session \
-	  HANDOFF_TIMING_SCRIPT=scripts/handoff_timing_sta.tcl
-	$(call spare_list,$(METAL_TILE)/final.def,build/handoff-1.5/dms_tile/spares.csv,build/handoff-1.5/logs/dms_tile.spares.log)
-	$(call spare_list,$(METAL_TOP)/final.def,build/handoff-1.5/dms_top/spares.csv,build/handoff-1.5/logs/dms_top.spares.log,$(METAL_VIEWS)/dms_tile.lef)
-	REACH_TABLE=build/handoff-1.5/dms_tile/spare_reach.txt REACH_NETLIST=build/handoff-1.5/dms_tile/dms_tile.v \
-	REACH_SPEF=build/handoff-1.5/dms_tile/dms_tile.spef REACH_SDC=build/handoff-1.5/dms_tile/dms_tile.func.ss.sdc \
-	  $(call sta_session,scripts/spare_reach.tcl,build/handoff-1.5/logs/dms_tile.spare_reach.log)
-	cat build/handoff-1.5/dms_tile/spare_reach.txt
-	REACH_LEVEL=dms_top REACH_TABLE=build/handoff-1.5/dms_top/spare_reach.txt REACH_TILE_LIB=build/handoff-1.5/dms_tile/dms_tile.ss.lib \
-	REACH_NETLIST=build/handoff-1.5/dms_top/dms_top.v REACH_SPEF=build/handoff-1.5/dms_top/dms_top.spef \
-	REACH_SDC=build/handoff-1.5/dms_top/dms_top.func.ss.sdc \
-	  $(call sta_session,scripts/spare_reach.tcl,build/handoff-1.5/logs/dms_top.spare_reach.log)
-	cat build/handoff-1.5/dms_top/spare_reach.txt
+	$(MAKE) handoff-set HANDOFF=build/handoff-1.6 HANDOFF_TILE=$(METAL_TILE) HANDOFF_TOP=$(METAL_TOP) HANDOFF_VIEWS=$(METAL_VIEWS) HANDOFF_TIMER=sta_session \
+	  HANDOFF_TIMING_SCRIPT=scripts/handoff_timing_sta.tcl HANDOFF_GRADE=_metal
+	$(call spare_list,$(METAL_TILE)/final.def,build/handoff-1.6/dms_tile/spares.csv,build/handoff-1.6/logs/dms_tile.spares.log)
+	$(call spare_list,$(METAL_TOP)/final.def,build/handoff-1.6/dms_top/spares.csv,build/handoff-1.6/logs/dms_top.spares.log,$(METAL_VIEWS)/dms_tile.lef)
+	REACH_TABLE=build/handoff-1.6/dms_tile/spare_reach.txt REACH_NETLIST=build/handoff-1.6/dms_tile/dms_tile.v \
+	REACH_SPEF=build/handoff-1.6/dms_tile/dms_tile.spef REACH_SDC=build/handoff-1.6/dms_tile/dms_tile.func.ss.sdc \
+	  $(call sta_session,scripts/spare_reach.tcl,build/handoff-1.6/logs/dms_tile.spare_reach.log)
+	cat build/handoff-1.6/dms_tile/spare_reach.txt
+	REACH_LEVEL=dms_top REACH_TABLE=build/handoff-1.6/dms_top/spare_reach.txt REACH_TILE_LIB=build/handoff-1.6/dms_tile/dms_tile.ss.lib \
+	REACH_NETLIST=build/handoff-1.6/dms_top/dms_top.v REACH_SPEF=build/handoff-1.6/dms_top/dms_top.spef \
+	REACH_SDC=build/handoff-1.6/dms_top/dms_top.func.ss.sdc \
+	  $(call sta_session,scripts/spare_reach.tcl,build/handoff-1.6/logs/dms_top.spare_reach.log)
+	cat build/handoff-1.6/dms_top/spare_reach.txt
 	$(MAKE) metal-paths
-	diff <(sed '/^  OBS/,/^  END/d' $(SPARE_VIEWS)/dms_tile.lef) <(sed '/^  OBS/,/^  END/d' build/handoff-1.5/dms_tile/dms_tile.lef) \
-	  > build/handoff-1.5/lef_changes.txt && echo "handoff-metal: the tile's abstract equals 1.4's but for its obstructions" \
-	  || { head -20 build/handoff-1.5/lef_changes.txt; echo "handoff-metal: the tile's abstract differs from 1.4's"; exit 1; }
+	diff <(sed '/^  OBS/,/^  END/d' $(SPARE_VIEWS)/dms_tile.lef) <(sed '/^  OBS/,/^  END/d' build/handoff-1.6/dms_tile/dms_tile.lef) \
+	  > build/handoff-1.6/lef_changes.txt && echo "handoff-metal: the tile's abstract equals 1.4's but for its obstructions" \
+	  || { head -20 build/handoff-1.6/lef_changes.txt; echo "handoff-metal: the tile's abstract differs from 1.4's"; exit 1; }
 
 handoff-set:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dms_tile $(HANDOFF)/dms_top $(HANDOFF)/logs
@@ -466,13 +466,13 @@ ci:
 	scripts/run_ci.sh
 
 # Every level from its sources to GDS, releases 1.0 and 1.1, the 0.9 ns grade, the power
-# recovery, the spare-cell base and release 1.5, then for each of them the sign-off of the tile and of the
+# recovery, the spare-cell base and release 1.6, then for each of them the sign-off of the tile and of the
 # top, the project's own checks on its hand-off set and the echo bench, which sign-off cannot
 # run. Each signoff run ends on its verdict line; OPEN passes only while every failure
 # stands in signoff/pending.
 #
 # The grade's sign-offs run beside 1.0's, the recovery's beside 1.1's and the spare-cell
-# base's beside release 1.5's, on 7 jobs against 8, so that no more than 15 are busy; 1.0 and
+# base's beside release 1.6's, on 7 jobs against 8, so that no more than 15 are busy; 1.0 and
 # 1.1 keep the job count of their own release runs. A top's sign-off reads its tile's report,
 # so each pair of tiles ends before the tops.
 signoff: views
@@ -584,7 +584,7 @@ echo-bench-spare: lp-sources
 	$(MAKE) echo-bench ECHO_BENCH_DIR=build/echo-spare RTL_FILES="$(addprefix $(LP_SOURCES)/,$(RTL_FILES))" \
 	  ECHO_BENCH_FILES="$(addprefix $(LP_SOURCES)/,$(ECHO_BENCH_FILES))"
 
-# Release 1.5
+# Release 1.6
 .PHONY: signoff-tile-metal signoff-top-metal own-checks-metal echo-bench-metal
 
 signoff-tile-metal:
@@ -596,11 +596,11 @@ signoff-top-metal:
 # Its own checks read its hand-off set and its sign-off runs, with the spare rules, which
 # hold the used spares to every other cell's; its echo bench runs the changed sources.
 own-checks-metal:
-	$(MAKE) -k own-checks check-reset-flag CHECKS=build/checks-1.5 CHECK_HANDOFF=build/handoff-1.5 CHECK_SPARES=1 \
+	$(MAKE) -k own-checks check-reset-flag CHECKS=build/checks-1.6 CHECK_HANDOFF=build/handoff-1.6 CHECK_SPARES=1 CHECK_GRADE=_metal \
 	  CHECK_TILE_SIGNOFF=build/signoff/dms_tile_metal CHECK_TOP_SIGNOFF=build/signoff/dms_top_metal
 
 echo-bench-metal: metal-sources
-	$(MAKE) echo-bench ECHO_BENCH_DIR=build/echo-1.5 RTL_FILES="$(addprefix $(METAL_SOURCES)/,$(RTL_FILES))" \
+	$(MAKE) echo-bench ECHO_BENCH_DIR=build/echo-1.6 RTL_FILES="$(addprefix $(METAL_SOURCES)/,$(RTL_FILES))" \
 	  ECHO_BENCH_FILES="$(addprefix $(METAL_SOURCES)/,$(ECHO_BENCH_FILES))"
 
 # The own checks and the echo bench of release 1.1 read its hand-off set, its sign-off runs

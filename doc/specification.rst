@@ -217,7 +217,8 @@ From release 1.5 on, ``STATUS.FRAMING_ERROR`` tells a monitor that a
 ``cand_first`` was ignored since its last read of ``STATUS``. The flag is set
 at the ``clk`` edge at which ``FRAMING_ERRORS`` counts, and it is returned
 and cleared by a read of ``STATUS`` at the ``clk`` edge at which that read
-takes its data (the ``aclk`` edge that ends the ``s_axi_arready`` cycle).
+takes its data (the ``aclk`` edge that ends the ``s_axi_arready`` cycle,
+with ``s_axi_arvalid`` high at it).
 Where the set and a read's clear fall on one edge, the set wins: the read
 returns the flag as it was before that edge, and the flag is 1 after it, so
 no ignored ``cand_first`` is lost between two reads. A core reset clears the
@@ -1169,17 +1170,20 @@ program of such a change must expect. The trial made no GDS and no patch,
 so no equivalence, DRC, LVS or antenna check ran on it, and its flop holds
 no working value. It does not ship.
 
-Metal-only change (release 1.5)
--------------------------------
+Metal-only change (releases 1.5 and 1.6)
+----------------------------------------
 
 Release 1.5 is the first change of function made on the spare-cell base
 (release 1.4), in
 the metal layers alone, at both levels. It changes two rules, given in the
 sections above: a close pair is a duplicate only when both candidates have
 the same charge (Pairs, "Duplicates of one charge"), and ``STATUS`` gains
-bit 1, ``FRAMING_ERROR`` (Framing, and the interface description). Every
-other rule, register, pin, port budget and cycle count is 1.4's, and so is
-``ID``. The one flop that the change adds lengthens a scan chain (below). The change
+bit 1, ``FRAMING_ERROR`` (Framing, and the interface description). Release
+1.6 is 1.5 with one more change at the top, in the same way: the AXI slave
+takes a read or a write only where its VALIDs are high at the edge that
+ends the READY cycle (the interface description, AXI4-Lite transfers).
+Every other rule, register, pin, port budget and cycle count is 1.4's, and
+so is ``ID``. The one flop that the change adds lengthens a scan chain (below). The change
 is an ECO: the 1.4 sources, scripts and configurations are unchanged, the
 RTL, model and bench changes are patches in ``eco/metal/`` that make applies
 to a copy of the base's sources, and the layouts are the released 1.4
@@ -1221,14 +1225,14 @@ never at stake.
 Top. The flag is one register on ``clk`` with no reset pin, so the core
 reset clears it through D. In the patched RTL it sits in ``u_status``, set
 from the registered framing increment (``increments_sampled``) and cleared
-by ``status_read``, which is the AXI slave's ``read_taken`` (``read_ready``
-and not in AXI reset), the register file's ``status_selected`` (the
+by ``status_read``, which is the AXI slave's ``read_taken`` (the read
+handshake, ``read_ready`` with ``s_axi_arvalid``, outside AXI reset), the register file's ``status_selected`` (the
 ``STATUS`` address decoded from ``read_address``) and ``axi_phase``, the
 ``clk`` cycle before an ``aclk`` edge. The flag is read as bit 1 of the
 ``STATUS`` word. As gates, with F the flag and every register's QN its
 inverse::
 
-    read_taken     = NOR2(~read_ready, ~axi_reset_n)
+    read_taken     = NOR2(NAND2(read_ready, arvalid), ~axi_reset_n)
     status         = INV(NAND2(decode_low, decode_high))
     taken_status_n = NAND2(status, read_taken)
     clear          = NOR2(taken_status_n, ~axi_phase)
@@ -1304,3 +1308,40 @@ The new paths keep at least 21.6 ps of hold at FF (the flag's output into
 its chain neighbour) and 291.6 ps of setup at SS in either mode, and the
 hand-off reach table lists the status counters at 49.3 ps, so a later
 change there still needs timing before it is made.
+
+Handshakes (release 1.6). A master in reset drops its VALIDs at once, while
+the synchronized AXI reset reaches the slave two to four ``clk`` edges after
+the port. So the slave reads the VALIDs at the edge that ends the READY
+cycle: in the patched RTL, ``read_accepted`` is ``read_ready`` and
+``s_axi_arvalid`` and loads ``RDATA`` and ``read_failed``, raises ``RVALID``
+and makes ``read_taken``, and ``write_accepted`` is ``write_ready``,
+``s_axi_awvalid`` and ``s_axi_wvalid`` and makes the register file's write
+enable, ``write_failed`` and ``BVALID``. In the base netlist each READY
+register's QN drives an inverter, whose output (READY) drives the port
+buffers and one more inverter, whose output (READY inverted) carries all of
+that channel's logic. A second stage on the first one's result moves that
+inverter's input to the handshake, so READY's own next state, which needs
+the VALID high and READY low, keeps its function::
+
+    read_accept_n  = NAND2(read_ready, arvalid)     inverter _07348_ takes INV(read_accept_n)
+    write_valid_n  = NAND2(awvalid, wvalid)
+    write_accept   = NOR2(~write_ready, write_valid_n)   inverter _09098_ takes it
+    read_taken     = NOR2(read_accept_n, ~axi_reset_n)
+
+The VALIDs are taken after their input buffers. Group 05's NAND2 and INV
+stand 12 to 13 um from the read inverter and group 09's NAND2 and NOR2 8 um
+from the write inverter. The next flop of a scan chain took its SI from the
+inverted READY net (``s_axi_rdata[7]`` and ``settings[131]``) and moves to
+the READY register's QN, which has the same polarity, so the chains do not
+pass through the handshakes. Both hops were screened for hold at FF before
+routing, with the first stage's 10 ps margin (12.4 and 19.5 ps). 15 nets were
+touched and 11 had their wires taken off and laid again.
+
+``s_axi_arvalid`` now reaches the flag, a ``clk`` register, through
+``read_taken``. The clear is gated by ``axi_phase``, which is low at the
+``clk`` edge in the middle of the ARREADY cycle, so the top's own
+constraints (``constraints/dms_top_metal.*.sdc``) give that path two ``clk``
+cycles for setup and keep its hold check at the launching edge. In the
+flow's timer, routed and extracted, the paths from ``s_axi_arvalid`` keep
+128.9 ps of setup at SS into ``RDATA[1]`` and 523.2 ps into the flag, and
+those from ``s_axi_awvalid`` 409.0 ps into the register file.

@@ -1,4 +1,4 @@
-# Release 1.5: a change of function in metal alone on the spare-cell base
+# Release 1.6: changes of function in metal alone on the spare-cell base, 1.5's and its own
 #
 # The sources are the base's (1.1 with lp/rtl.patch) with the patches of eco/metal applied
 # to a copy. The layouts are the released 1.4 databases changed by stage scripts in
@@ -25,6 +25,9 @@ METAL_TOP_RTL := $(addprefix $(METAL_SOURCES)/,$(TOP_RTL))
 METAL_TILE := build/dms_tile_metal
 METAL_VIEWS := build/dms_tile_metal_views
 METAL_TOP := build/dms_top_metal
+
+# The top's own constraints add the read handshake's path into the framing flag.
+METAL_TOP_SDC := $(sort $(wildcard constraints/dms_top_metal.*.sdc))
 
 # ---------------------------------------------------------------------------------------
 # The tile
@@ -121,11 +124,11 @@ top-metal-picture: $(METAL_TOP)/final.png
 
 # The patched top, with the changed tile as a black box timed by its slow view
 $(METAL_TOP)/synth.sha: $(METAL_SOURCES)/applied $(METAL_TOP_VIEWS) FORCE
-	$(call stamp,$(METAL_TOP_RTL) $(TOP_SDC) $(METAL_TOP_VIEWS) tools/synth_top.tcl tools/top.mk tools/tools.mk)
+	$(call stamp,$(METAL_TOP_RTL) $(TOP_SDC) $(METAL_TOP_SDC) $(METAL_TOP_VIEWS) tools/synth_top.tcl tools/top.mk tools/tools.mk)
 
 $(METAL_TOP)/synth.v: $(METAL_TOP)/synth.sha
 	rm -rf $(METAL_TOP)/synth_stages
-	$(call synthesize_with_block,dms_top,constraints/dms_top.func.sdc,$(METAL_TOP),rst_n s_axi_aresetn,$(METAL_VIEWS)/dms_tile.lef,$(METAL_VIEWS)/dms_tile.ss.lib,$(METAL_TOP_RTL))
+	$(call synthesize_with_block,dms_top,constraints/dms_top_metal.func.sdc,$(METAL_TOP),rst_n s_axi_aresetn,$(METAL_VIEWS)/dms_tile.lef,$(METAL_VIEWS)/dms_tile.ss.lib,$(METAL_TOP_RTL))
 
 # The start: the released 1.4 top, timed over the changed tile's views
 $(METAL_TOP)/start.sha: $(SPARE_TOP)/final.odb FORCE
@@ -134,9 +137,10 @@ $(METAL_TOP)/start.sha: $(SPARE_TOP)/final.odb FORCE
 $(METAL_TOP)/start.odb: $(METAL_TOP)/start.sha
 	cp $(SPARE_TOP)/final.odb $@
 
-$(eval $(call metal_stage,$(METAL_TOP),final,$(METAL_TOP)/start.odb,flow/metal/top.tcl,top_layout_stage_corners,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW),$(SPARE_TOP_STAMPED) $(METAL_TOP_CORNER_VIEWS) flow/spare/dms_top.base.txt,$(SPARE_TOP_SETTINGS),$(METAL_VIEWS)))
+$(eval $(call metal_stage,$(METAL_TOP),flag,$(METAL_TOP)/start.odb,flow/metal/top.tcl,top_layout_stage_corners,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW),$(SPARE_TOP_STAMPED) $(METAL_TOP_CORNER_VIEWS) flow/spare/dms_top.base.txt,$(SPARE_TOP_SETTINGS),$(METAL_VIEWS)))
+$(eval $(call metal_stage,$(METAL_TOP),final,$(METAL_TOP)/flag.odb,flow/metal/handshake.tcl,top_layout_stage_corners,placement power_grid routed route_violations clocked timed setup hold limits,$(LAYOUT_ROUTE_ALLOW),$(SPARE_TOP_STAMPED) $(METAL_TOP_SDC) $(METAL_TOP_CORNER_VIEWS) flow/spare/dms_top.base.txt,$(SPARE_TOP_SETTINGS),$(METAL_VIEWS)))
 
-$(METAL_TOP)/final.odb: private LAYOUT_THREADS := 4
+$(METAL_TOP)/flag.odb $(METAL_TOP)/final.odb: private LAYOUT_THREADS := 4
 
 # GDS: the top's own cells, and the changed tile's GDS in the tiles' place
 METAL_TOP_GDS_VIEWS := --tech $(KIT)/KLayout/asap7.lyt \
@@ -157,19 +161,19 @@ $(METAL_TOP)/picture.sha: $(METAL_TOP)/final.gds FORCE
 $(METAL_TOP)/final.png: $(METAL_TOP)/picture.sha
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(METAL_TOP)/final.gds $@
 
-# Everything of release 1.5 that sign-off reads, the patched tile's synthesis included
+# Everything of release 1.6 that sign-off reads, the patched tile's synthesis included
 metal: tile-metal-synth tile-metal-gds tile-metal-views top-metal-synth top-metal-final top-metal-gds
 
 # The status counters' slack with the flag's load, timed on the released top before the change
 $(eval $(call metal_stage,$(METAL_TOP),load,$(METAL_TOP)/start.odb,flow/metal/top_load.tcl,top_layout_stage,clocked timed,,$(SPARE_TOP_STAMPED) $(METAL_TOP_VIEWS) flow/spare/dms_top.base.txt $(SPARE_TOP)/final.spef,$(SPARE_TOP_SETTINGS),$(METAL_VIEWS)))
 
 $(METAL_TOP)/load.odb: private LAYOUT_THREADS := 4
-$(METAL_TOP)/final.sha: $(METAL_TOP)/load.odb
+$(METAL_TOP)/flag.sha: $(METAL_TOP)/load.odb
 
 # The stages read the changed tile's views, the final one at FF too: they must be there
 # before the stamps read them.
 $(METAL_TOP)/load.sha: $(METAL_TOP_VIEWS)
-$(METAL_TOP)/final.sha: $(METAL_TOP_CORNER_VIEWS)
+$(METAL_TOP)/flag.sha $(METAL_TOP)/final.sha: $(METAL_TOP_CORNER_VIEWS)
 
 # The patched tile's synthesized netlist against the patched RTL, for CI
 .PHONY: tile-metal-synth-equivalence
@@ -184,19 +188,19 @@ $(METAL_TILE)/synth-equivalence/pass: $(METAL_TILE)/synth-equivalence.sha
 
 # Setup at SS and hold at FF of the paths through the spares in use, in both modes, on the
 # hand-off set
-METAL_PATHS := build/handoff-1.5/logs
+METAL_PATHS := build/handoff-1.6/logs
 
 .PHONY: metal-paths
 metal-paths:
 	@status=0; pids=; \
 	$(foreach level,dms_tile dms_top,$(foreach mode,func shift,$(foreach corner,ss ff,\
-	  ( PATHS_LEVEL=$(level) PATHS_MODE=$(mode) PATHS_CORNER=$(corner) PATHS_DIR=build/handoff-1.5/$(level) \
+	  ( PATHS_LEVEL=$(level) PATHS_MODE=$(mode) PATHS_CORNER=$(corner) PATHS_DIR=build/handoff-1.6/$(level) \
 	    PATHS_TABLE=$(METAL_PATHS)/paths.$(level).$(mode).$(corner).txt \
 	    $(call sta_session,scripts/metal_paths.tcl,$(METAL_PATHS)/paths.$(level).$(mode).$(corner).log) ) & pids="$$pids $$!"; ))) \
 	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	cat $(foreach level,dms_tile dms_top,$(foreach mode,func shift,$(foreach corner,ss ff,$(METAL_PATHS)/paths.$(level).$(mode).$(corner).txt))) \
-	  > build/handoff-1.5/metal_paths.txt
-	cat build/handoff-1.5/metal_paths.txt
+	  > build/handoff-1.6/metal_paths.txt
+	cat build/handoff-1.6/metal_paths.txt
 
 # The framing flag after each core reset, on the hand-off netlists from x: its register has
 # no reset pin, so a STATUS read must still return a known word with bit 1 clear.
@@ -213,8 +217,8 @@ check-reset-flag-bad: $(CHECK_TOP_COPY) $(CHECK_TILE_COPY) $(CHECKS)/cells/model
 	$(call simulation_files,$(CHECKS)/bad/flag.f,$(CHECK_TILE_COPY) $(CHECKS)/bad/flag_reset_cut.v scripts/reset_flag_tb.sv)
 	$(call expect_failure,$(call check_simulation,$(CHECKS)/bad/flag.f,reset_flag_tb,$(CHECKS)/bad/flag.log),$(CHECKS)/bad/flag.log,flag: STATUS read after both resets returned)
 
-# The bad inputs of the checks that release 1.5 adds. The spare rules' bad inputs are cases
+# The bad inputs of the checks that releases 1.5 and 1.6 add. The spare rules' bad inputs are cases
 # of the unused base and run on its set with the other own checks' (make own-checks-bad).
 metal-checks-bad:
 	$(MAKE) metal-base-bad
-	$(MAKE) check-reset-flag-bad CHECKS=build/checks-1.5 CHECK_HANDOFF=build/handoff-1.5
+	$(MAKE) check-reset-flag-bad CHECKS=build/checks-1.6 CHECK_HANDOFF=build/handoff-1.6

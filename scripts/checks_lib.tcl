@@ -104,8 +104,9 @@ proc read_mode {level mode {sdc ""}} {
     set ::clock_tree_built 1
     if {$sdc eq ""} {
         set sdc constraints/dms_$level.$mode.sdc
-        # A speed grade (CHECK_GRADE, as _fast) reads its own file of a mode where it has
-        # one, and the released file of the others.
+        # A speed grade or a release with constraints of its own (CHECK_GRADE, as _fast or
+        # _metal) reads its own file of a mode where it has one, and the released file of
+        # the others.
         if {[info exists ::env(CHECK_GRADE)] && $::env(CHECK_GRADE) ne ""} {
             set graded constraints/dms_$level$::env(CHECK_GRADE).$mode.sdc
             if {[file exists $graded]} { set sdc $graded }

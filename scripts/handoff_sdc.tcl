@@ -19,7 +19,8 @@ read_verilog [input_file HANDOFF_NETLIST]
 link_design $level
 read_spef [input_file HANDOFF_SPEF]
 set ::clock_tree_built 1
-# A speed grade (HANDOFF_GRADE, as _fast) reads its own file of a mode where it has one.
+# A speed grade or a release with constraints of its own (HANDOFF_GRADE, as _fast or _metal)
+# reads its own file of a mode where it has one.
 set constraints constraints/$level.$mode.sdc
 set grade [expr {[info exists ::env(HANDOFF_GRADE)] ? $::env(HANDOFF_GRADE) : ""}]
 if {$grade ne "" && [file exists constraints/$level$grade.$mode.sdc]} {
@@ -32,10 +33,12 @@ write_sdc -no_timestamp -digits 6 $output.body
 
 # Header
 # The exceptions keep the reasons that the project's constraints give them, taken from the
-# comment line above each in the released files. A speed grade's files repeat those
-# exceptions with the same comments.
+# comment line above each in the released files and in the grade's own. A speed grade's
+# files repeat the released exceptions with the same comments.
 set reasons {}
-foreach file [lsort [glob constraints/$level.*.sdc]] {
+set patterns [list constraints/$level.*.sdc]
+if {$grade ne ""} { lappend patterns constraints/$level$grade.*.sdc }
+foreach file [lsort [glob {*}$patterns]] {
     set previous ""
     foreach line [split [read [set channel [open $file]]] \n] {
         if {[regexp {^\s*set_(false_path|max_delay|min_delay|multicycle_path)\M} $line] && [string match "#*" $previous]} {

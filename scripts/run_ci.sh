@@ -61,7 +61,7 @@ lanes=$!
   step lp-top-design signoff_partial 4 build/signoff/ci-top-lp-design signoff/dms_top_lp.toml --only lock,design ) &
 lanes="$lanes $!"
 
-# Lane 4, on five jobs: the power recovery, then release 1.5. The recovered tile through global
+# Lane 4, on five jobs: the power recovery, then release 1.6. The recovered tile through global
 # placement with the floorplan and scan check and the proof against the recovered RTL, its
 # tile's views for the top's synthesis, the early run of each level, then the function checks
 # of the recovered RTL, which differs from 1.1's in the tile alone, and the echo bench on it.
@@ -73,7 +73,7 @@ lanes="$lanes $!"
   step lp-top-early signoff_partial 5 build/signoff/ci-top-lp-early signoff/dms_top_lp.toml --early build/dms_top_lp/synth.v
   step lp-tile-function signoff_partial 5 build/signoff/ci-tile-lp-function signoff/dms_tile_lp.toml --only lock,design,bench,coverage,mutants
   step echo-bench-lp locked_make echo-bench-lp
-  # Release 1.5 on the same lane: the lock and design checks of both levels, the proof of the
+  # Release 1.6 on the same lane: the lock and design checks of both levels, the proof of the
   # patched tile's synthesized netlist, the early run of each level on its synthesized netlist
   # (the top's over the views of the tile changed in metal on the rebuilt base), and the
   # tile's function checks on the changed sources
@@ -86,7 +86,7 @@ lanes="$lanes $!"
   step metal-tile-function signoff_partial 5 build/signoff/ci-tile-metal-function signoff/dms_tile_metal.toml --only bench,coverage,mutants ) &
 lanes="$lanes $!"
 
-# Lane 5, on eight jobs: the top's function checks of release 1.5, whose bench and mutants
+# Lane 5, on eight jobs: the top's function checks of release 1.6, whose bench and mutants
 # cover both rules. Its mutant check is the longest step: on five jobs among 25 it took
 # 1,587 s, and alone on 15 jobs 1,063 s.
 ( step metal-top-function signoff_partial 8 build/signoff/ci-top-metal-function signoff/dms_top_metal.toml --only bench,coverage,mutants ) &

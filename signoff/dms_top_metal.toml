@@ -1,5 +1,6 @@
-# dms_top_metal: the control top of release 1.5 over twelve tiles of release 1.5, the top of
-# the spare-cell base with the sticky framing flag made from its spare cells, in metal alone
+# dms_top_metal: the control top of release 1.6 over twelve tiles of release 1.5, the top of
+# the spare-cell base with the sticky framing flag and the AXI handshakes that read their
+# VALIDs, made from its spare cells in metal alone
 include = "signoff/dms_top.limits.toml"
 
 # The base's sources with the change's patches
@@ -16,7 +17,7 @@ gds = "build/dms_top_metal/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dms_top.func.sdc"]
+sdc = ["constraints/dms_top_metal.func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -20,10 +20,10 @@ proc distance {a b} {
 
 # The base as released: the digest of every instance of the database as read, against the
 # committed one. A changed base stops the stage before any edit.
-proc check_base {level digest} {
+proc check_base {level digest {name start}} {
     global build
-    write_def $build/start.def
-    if {[catch {exec python3 scripts/base_digest.py check --level $level $build/start.def $digest 2>@1} result]} {
+    write_def $build/$name.def
+    if {[catch {exec python3 scripts/base_digest.py check --level $level $build/$name.def $digest 2>@1} result]} {
         puts $result
         error "metal: the start of $level is not the released base"
     }
@@ -63,6 +63,25 @@ proc nearest_spares {kind cells {taken {}}} {
         lappend found [list [ord::dbu_to_microns [expr {abs($sx - $x) + abs($sy - $y)}]] $inst]
     }
     lmap entry [lsort -real -index 0 $found] { lindex $entry 1 }
+}
+
+# Takes the nearest unused spare of a kind for the change, noting it in ::taken
+proc take {kind cells} {
+    set spare [lindex [nearest_spares $kind $cells $::taken] 0]
+    if {$spare eq ""} { error "metal: no unused $kind spare is left" }
+    lappend ::taken [$spare getName]
+    return $spare
+}
+
+# Worst hold slack at FF into a pin
+proc hold_slack_ff {pin} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay min -to [get_pins $pin] -scenes ff] {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { error "metal: no hold check at $pin" }
+    return $worst
 }
 
 # Moves a pin to another net, or off its net, and notes both nets for the router

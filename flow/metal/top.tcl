@@ -1,4 +1,4 @@
-# Release 1.5, the top: STATUS.FRAMING_ERROR, a sticky flag cleared by a STATUS read
+# The top, first stage: STATUS.FRAMING_ERROR, a sticky flag cleared by a STATUS read
 source flow/dms_top/setup.tcl
 source flow/metal/lib.tcl
 
@@ -61,12 +61,6 @@ set status_flop [[net_driver $net_of(set_n)] getInst]
 #   rdata1_n       INV    the read multiplexer's bit 1
 #   rdata1         OAI21  (~flag | taken_status_n) & rdata1_n, inverted: bit 1 | flag & status & read_taken
 set ::taken {}
-proc take {kind cells} {
-    set spare [lindex [nearest_spares $kind $cells $::taken] 0]
-    if {$spare eq ""} { error "metal: no unused $kind spare is left" }
-    lappend ::taken [$spare getName]
-    return $spare
-}
 set flop [take sdfh [list $status_flop]]
 foreach {gate kind} {
     held oai21 held_n inv next nor2 clear nor2 read_taken nor2 taken_status_n nand2 status_n nand2 status inv
@@ -97,16 +91,6 @@ proc tree_branch {net} {
         if {$input eq "NULL"} { error "metal: clock driver [[$driver getInst] getName] has no input A" }
         set net [$input getNet]
     }
-}
-
-proc hold_slack_ff {pin} {
-    set worst ""
-    foreach end [find_timing_paths -path_delay min -to [get_pins $pin] -scenes ff] {
-        set slack [sta::time_sta_ui [$end slack]]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-    }
-    if {$worst eq ""} { error "metal: no hold check at $pin" }
-    return $worst
 }
 
 set flop_tie [[$flop findITerm CLK] getNet]
@@ -256,26 +240,26 @@ foreach group [lsort -unique [lmap name $::taken { string range $name 0 8 }]] {
 
 reroute_touched
 
-check_constraints $build/final.constraints.rpt
+check_constraints $build/flag.constraints.rpt
 check_supplies 1
 check_macros
 
 # The database is saved ahead of extraction, which drops the router's patches.
-save_stage final
+save_stage flag
 
 # Extracted timing
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_spef $build/flag.spef
+read_spef $build/flag.spef
 foreach corner {ss ff} {
     report_checks -path_delay min_max -scenes $corner -format slack_only
 }
 report_tns
 report_tns -min
-report_clock_trunk {ss ff} $build/final.taps.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $build/final.paths.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew capacitance fanout} > $build/final.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final.limits.rpt
+report_clock_trunk {ss ff} $build/flag.taps.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $build/flag.paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew capacitance fanout} > $build/flag.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/flag.limits.rpt
 
 # The new paths, and the status counters' increment net that the flag loads
 foreach pin [list [$flop getName]/D [$flop getName]/SI [$second getName]/SI [$rdata1_flop getName]/D] {
@@ -283,7 +267,7 @@ foreach pin [list [$flop getName]/D [$flop getName]/SI [$second getName]/SI [$rd
     report_checks -path_delay min -to [get_pins $pin] -format end -scenes ff
 }
 report_checks -path_delay max -through [get_pins [$status_flop getName]/QN] -format end -scenes ss
-report_checks -path_delay max -through [get_pins [$status_flop getName]/QN] -scenes ss > $build/final.status.setup.rpt
-report_checks -path_delay max -to [get_pins [$flop getName]/D] -scenes ss > $build/final.flag.setup.rpt
-report_checks -path_delay min -to [get_pins [$flop getName]/D] -scenes ff > $build/final.flag.hold.rpt
-report_checks -path_delay max -to [get_pins [$rdata1_flop getName]/D] -scenes ss > $build/final.rdata1.setup.rpt
+report_checks -path_delay max -through [get_pins [$status_flop getName]/QN] -scenes ss > $build/flag.status.setup.rpt
+report_checks -path_delay max -to [get_pins [$flop getName]/D] -scenes ss > $build/flag.flag.setup.rpt
+report_checks -path_delay min -to [get_pins [$flop getName]/D] -scenes ff > $build/flag.flag.hold.rpt
+report_checks -path_delay max -to [get_pins [$rdata1_flop getName]/D] -scenes ss > $build/flag.rdata1.setup.rpt
