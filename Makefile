@@ -596,7 +596,7 @@ signoff-top-metal:
 # Its own checks read its hand-off set and its sign-off runs, with the spare rules, which
 # hold the used spares to every other cell's; its echo bench runs the changed sources.
 own-checks-metal:
-	$(MAKE) -k own-checks check-reset-flag CHECKS=build/checks-1.6 CHECK_HANDOFF=build/handoff-1.6 CHECK_SPARES=1 CHECK_GRADE=_metal \
+	$(MAKE) -k own-checks check-reset-flag check-handshake-gate CHECKS=build/checks-1.6 CHECK_HANDOFF=build/handoff-1.6 CHECK_SPARES=1 CHECK_GRADE=_metal \
 	  CHECK_TILE_SIGNOFF=build/signoff/dms_tile_metal CHECK_TOP_SIGNOFF=build/signoff/dms_top_metal
 
 echo-bench-metal: metal-sources

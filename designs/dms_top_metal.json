@@ -71,7 +71,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/dms_top.func.sdc"
+      "constraints/dms_top_metal.func.sdc"
     ]
   },
   "goal": {

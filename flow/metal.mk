@@ -217,8 +217,26 @@ check-reset-flag-bad: $(CHECK_TOP_COPY) $(CHECK_TILE_COPY) $(CHECKS)/cells/model
 	$(call simulation_files,$(CHECKS)/bad/flag.f,$(CHECK_TILE_COPY) $(CHECKS)/bad/flag_reset_cut.v scripts/reset_flag_tb.sv)
 	$(call expect_failure,$(call check_simulation,$(CHECKS)/bad/flag.f,reset_flag_tb,$(CHECKS)/bad/flag.log),$(CHECKS)/bad/flag.log,flag: STATUS read after both resets returned)
 
+# The two-cycle path from s_axi_arvalid into clk on the hand-off netlist: with axi_phase at
+# 0 by case analysis, no path may reach a clk register.
+HANDSHAKE_GATE = GATE_NETLIST=$(1) GATE_TILE_LIB=$(CHECK_HANDOFF)/dms_tile/dms_tile.ss.lib \
+	GATE_SDC=$(CHECK_HANDOFF)/dms_top/dms_top.func.ss.sdc $(call sta_session,scripts/handshake_gate.tcl,$(2))
+
+.PHONY: check-handshake-gate check-handshake-gate-bad
+check-handshake-gate:
+	@mkdir -p $(CHECKS)/gate
+	$(call HANDSHAKE_GATE,$(CHECK_HANDOFF)/dms_top/dms_top.v,$(CHECKS)/gate/gate.log)
+
+# Bad input: the flag's clear without axi_phase
+check-handshake-gate-bad:
+	@mkdir -p $(CHECKS)/bad
+	sed -f tests/cases/handshake_gate_open.sed $(CHECK_HANDOFF)/dms_top/dms_top.v > $(CHECKS)/bad/handshake_gate_open.v
+	! cmp -s $(CHECK_HANDOFF)/dms_top/dms_top.v $(CHECKS)/bad/handshake_gate_open.v
+	$(call expect_failure,$(call HANDSHAKE_GATE,$(CHECKS)/bad/handshake_gate_open.v,$(CHECKS)/bad/gate.log),$(CHECKS)/bad/gate.log,FAIL gate: with axi_phase at 0)
+
 # The bad inputs of the checks that releases 1.5 and 1.6 add. The spare rules' bad inputs are cases
 # of the unused base and run on its set with the other own checks' (make own-checks-bad).
 metal-checks-bad:
 	$(MAKE) metal-base-bad
 	$(MAKE) check-reset-flag-bad CHECKS=build/checks-1.6 CHECK_HANDOFF=build/handoff-1.6
+	$(MAKE) check-handshake-gate-bad CHECKS=build/checks-1.6 CHECK_HANDOFF=build/handoff-1.6
