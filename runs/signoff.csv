@@ -148,10 +148,11 @@ dms_top_metal,bench_first_word_latency_cycles,61
 dms_top_metal,cell_area_um2,1565.28
 dms_top_metal,core_area_um2,81980.2
 dms_top_metal,die_area_um2,85044.6
-dms_top_metal,excepted_endpoints,4
-dms_top_metal,exceptions,4
+dms_top_metal,excepted_endpoints,6
+dms_top_metal,exceptions,6
 dms_top_metal,hold_slack_ns,0.007268
 dms_top_metal,max_delays_ns,11
+dms_top_metal,multicycles,3
 dms_top_metal,period_ns,1
 dms_top_metal,power_mw,59.8186
 dms_top_metal,setup_slack_ns,0.049306
