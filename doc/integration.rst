@@ -390,10 +390,10 @@ Release 1.5
 Release 1.5 changes the spare-cell base in metal alone: a close pair of
 opposite charge is no longer a duplicate, and ``STATUS`` bit 1 is the
 sticky ``FRAMING_ERROR`` flag (see the specification, Metal-only change,
-and the interface description). ``make views`` writes its hand-off set into
-``build/handoff-1.5/`` with the files of the base's set, and
-``metal_paths.txt``, the setup and hold of every path through a used spare
-in both modes.
+and the interface description). Its hand-off set is built at its commit,
+``5f73731``, into ``build/handoff-1.5/``, with the files of the base's set
+and ``metal_paths.txt``, the setup and hold of every path through a used
+spare in both modes.
 
 What the integrator keeps. Every cell of 1.4 in its place, fill and taps
 included, and every layer below the first metal; the outline, pins, pin
@@ -417,3 +417,30 @@ top's setup at SS is +49.3 ps against 1.4's +54.6 ps, on the status
 counters that the flag loads; hold is +7.3 ps. The tile's views match the
 routed tile within 7.0, 4.4 and 2.6 ps at SS, TT and FF, and its clock
 insertion is 1.4's (208.7 ps at SS).
+
+Release 1.6
+-----------
+
+Release 1.6 is 1.5 with the AXI slave's handshakes mended at the top, in
+metal alone: a read or a write takes place only where its VALIDs are high
+at the ``aclk`` edge that ends the READY cycle, so a master that drops them
+under ``s_axi_aresetn`` makes no transfer and gets no response (the
+interface description, AXI4-Lite transfers). The tile is 1.5's. ``make
+views`` writes the hand-off set into ``build/handoff-1.6/``, with the files
+of 1.5's set.
+
+What the integrator keeps. All that 1.5 keeps, the tile's views and GDS
+included, the port timing at the pins and the scan chains' lengths and
+order.
+
+What changes. The top's netlist, parasitics, DEF and GDS, and its
+constraints: the top has its own functional SDC
+(``constraints/dms_top_metal.func.sdc``), which adds a two-cycle setup from
+``s_axi_arvalid`` to the ``clk`` registers, the framing flag's, since
+``axi_phase`` gates that path at the ``clk`` edge in the middle of an
+``aclk`` cycle. The hand-off SDCs carry it with its reason. The spare lists
+show 15 spares used in the control strip, group 05's NAND2 and INV and
+group 09's NAND2 and NOR2 beside 1.5's eleven. Two flops of the strip take
+their scan input from a READY register's output directly instead of
+through two inverters, with the same polarity.
+

@@ -1284,25 +1284,25 @@ patch's runs included: the duplicate run with opposite-charge pairs and the
 the patched RTL with no setting for the spares, and the equivalence checker proved the
 changed tile and the patched synthesis. The frozen check kept
 ``base_layers``, ports, pins, pin order and outline at both levels. The
-own checks ran on ``build/handoff-1.5``: the spare check holds the used
-spares to the rules of every other cell, the scan flush passes through the
+own checks ran on the hand-off set: the spare check holds the used spares
+to the rules of every other cell, the scan flush passes through the
 lengthened chain, and STATUS reads on the top netlist from x return a known
 word with bit 1 clear after each core reset.
 
-===============================  ==============  ================  ================
-item                             limit or goal   1.4               1.5
-===============================  ==============  ================  ================
-tile setup at SS / hold at FF    0 / 0           +32.4 / +7.0 ps   +32.4 / +7.0 ps
-top setup at SS / hold at FF     0 / 0           +54.6 / +7.3 ps   +49.3 / +7.3 ps
-power at TT, tile                4.74 mW         4.698 mW          4.698 mW
-power at TT, block               60.41 mW        59.810 mW         59.819 mW
-cells added, removed, resized,   0               n/a               0 at each level
+===============================  ==============  ================  ================  ================
+item                             limit or goal   1.4               1.5               1.6
+===============================  ==============  ================  ================  ================
+tile setup at SS / hold at FF    0 / 0           +32.4 / +7.0 ps   +32.4 / +7.0 ps   +32.4 / +7.0 ps
+top setup at SS / hold at FF     0 / 0           +54.6 / +7.3 ps   +49.3 / +7.3 ps   +49.4 / +7.3 ps
+power at TT, tile                4.74 mW         4.698 mW          4.698 mW          4.698 mW
+power at TT, block               60.41 mW        59.810 mW         59.819 mW         59.819 mW
+cells added, removed, resized,   0               n/a               0 at each level   0 at each level
 moved
-nets routed again                n/a             n/a               tile 9, top 24
-utilization with spares          58%             57.70%            57.70%
-spares used, tile / top          n/a             0 / 0             4 / 11
-chain 0                          n/a             10,249 flops      10,250 flops
-===============================  ==============  ================  ================
+nets routed again                n/a             n/a               tile 9, top 24    tile 9, top 38
+utilization with spares          58%             57.70%            57.70%            57.70%
+spares used, tile / top          n/a             0 / 0             4 / 11            4 / 15
+chain 0                          n/a             10,249 flops      10,250 flops      10,250 flops
+===============================  ==============  ================  ================  ================
 
 The new paths keep at least 21.6 ps of hold at FF (the flag's output into
 its chain neighbour) and 291.6 ps of setup at SS in either mode, and the
@@ -1344,4 +1344,9 @@ constraints (``constraints/dms_top_metal.*.sdc``) give that path two ``clk``
 cycles for setup and keep its hold check at the launching edge. In the
 flow's timer, routed and extracted, the paths from ``s_axi_arvalid`` keep
 128.9 ps of setup at SS into ``RDATA[1]`` and 523.2 ps into the flag, and
-those from ``s_axi_awvalid`` 409.0 ps into the register file.
+those from ``s_axi_awvalid`` 409.0 ps into the register file. Sign-off's
+exceptions check leaves the two-cycle path to the project's proof, which
+the own check ``check-handshake-gate`` gives on the hand-off netlist: a path
+from ``s_axi_arvalid`` reaches the flag's D, and none reaches a ``clk``
+register once the ``axi_phase`` register is held at 0 by case analysis.
+The tile of 1.6 is 1.5's, and the table above gives both releases' figures.
