@@ -326,6 +326,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 18,194 tile / 10,009 top own placed (1.5, none added, moved or resized)
      - 2,810.1 / 1,565.3 (1.5)
 
+   * - `metal-handshake-1`_
+     - dms_top, release 1.6
+     - the AXI handshakes from groups 05 and 09 in a second stage on the flag's top, with the top's own SDC for s_axi_arvalid into the flag; 30 checks passed and record failed on the new exception figures, which --record renewed
+     - +49.4
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 (stock-only markers aside)
+     - 10,009 own placed, none added, moved or resized
+     - 1,565.3
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -354,3 +365,4 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _metal-top-1: metal-top-1.rst
 .. _release-1.5-1: release-1.5-1.rst
 .. _release-1.5: release-1.5.rst
+.. _metal-handshake-1: metal-handshake-1.rst
