@@ -8,7 +8,8 @@ on a clean clone of it is the release build. The build starts from an empty
 the project's own checks and the echo bench on each hand-off set. A new
 release therefore adds a layout set beside the earlier ones, and each
 release build repeats the earlier ones, which so far have come out the same
-in every figure.
+in every figure. Release 1.6 mends release 1.5's change in metal, so its set
+takes the place of 1.5's, and 1.5 is built at its own commit.
 
 =======  ===========  ==============  ===========  ===============
 release  commit       configurations  build time   run record
@@ -19,6 +20,7 @@ release  commit       configurations  build time   run record
 1.3      ``6e41513``  8               131.3 min    ``release-1.3``
 1.4      ``a5c7258``  10              180.1 min    ``release-1.4``
 1.5      ``5f73731``  12              177.0 min    ``release-1.5``
+1.6      ``ec63491``  12              227.8 min    ``release-1.6``
 =======  ===========  ==============  ===========  ===============
 
 The README's targets table gives the figures of the newest release, and the
@@ -220,9 +222,45 @@ against 59.810; every other timing, clock and drop figure is 1.4's but
 the aclk insertion at SS, 399.9 against 400.0 ps. The
 first release build of 1.5, of ``5e3a374``, had stopped on 1.5's tile for
 want of the patched synthesis, which ``make metal`` now builds (run record
-``release-1.5-1``). The README's targets table gives 1.5's figures. After
-``5f73731``, the commits changed the documents, the run records and the
-sharing of CI's steps among its lanes alone.
+``release-1.5-1``). The last section's table gives 1.5's figures. After
+``5f73731``, the commits up to release 1.6 changed the documents, the run
+records and the sharing of CI's steps among its lanes, and then 1.5's
+change itself, which 1.6 mends, so 1.5 is built at ``5f73731``.
+
+Release 1.6, handshakes in metal
+--------------------------------
+
+Release 1.6 is commit ``ec63491``. It is release 1.5 with the AXI slave's
+handshakes mended at the top, in metal alone: a read loads ``RDATA``, raises
+``RVALID`` and clears the framing flag, and a write reaches the register
+file and raises ``BVALID``, only where the VALIDs are high at the ``aclk``
+edge that ends the READY cycle. 1.5 took the READY cycle itself as the
+handshake, so a master that dropped ARVALID under an AXI reset in the
+ARREADY cycle of a ``STATUS`` read lost the flag (specification, Metal-only
+change). The tile is 1.5's. The top takes four more spares, a NAND2 and an
+INV of group 05 and a NAND2 and a NOR2 of group 09, in a second stage on the
+flag's layout (``flow/metal/handshake.tcl``), and has its own functional
+SDC, which gives the path from ``s_axi_arvalid`` into the flag two ``clk``
+cycles; the own check ``check-handshake-gate`` shows the gating that allows
+it. No cell is added, removed, moved or resized against 1.4.
+
+The patches of ``eco/metal/`` and the stages of ``flow/metal/`` carry both
+changes, so the build makes 1.6 in the place of 1.5, under 1.5's
+configurations ``signoff/dms_tile_metal.toml`` and
+``signoff/dms_top_metal.toml`` and build folders, and writes its hand-off
+set into ``build/handoff-1.6/``. The change's run record is
+``metal-handshake-1``.
+
+``make release`` on a clean clone of ``ec63491`` gave SIGNOFF PASS with the
+release bars for all twelve configurations, with all six power goals met,
+and every own check and the echo bench passed on all six layout sets. It
+took 227.8 minutes from an empty folder. Every figure of the ten reports
+of 1.0 to 1.4 equals its recorded figure, and 1.6's reports equal its
+development runs (run record ``release-1.6``). Against 1.5, the top's worst
+setup at SS reads +49.4 against +49.3 ps, its ``aclk`` insertion at SS
+400.1 against 399.9 ps, and 38 nets are routed again against 24; every
+other figure of the targets table is 1.5's. The README's targets table
+gives 1.6's figures.
 
 Targets and results of earlier releases
 ---------------------------------------
@@ -238,36 +276,38 @@ its release build of commit ``5781e6d`` (run record ``release-1.2``), which
 built and signed off all three. The power recovery's column is the
 recovered 1.0 GHz part of release 1.3, from its release build of commit
 ``6e41513`` (run record ``release-1.3``), which built and signed off all
-four. The last column is the spare-cell base of release 1.4, from its
-release build of commit ``a5c7258`` (run record ``release-1.4``), which
-built and signed off all five. Every target was met in each, and at 1.1 the
+four. The spare-cell base's column is release 1.4, from its release build
+of commit ``a5c7258`` (run record ``release-1.4``), which built and signed
+off all five. The last column is release 1.5, from its release build of
+commit ``5f73731`` (run record ``release-1.5``), which built and signed off
+all six. Every target was met in each, and at 1.1 the
 tile was about 16,800 cells and the top about 6,100 of its own, well under
 the requirements' estimates, with nothing padded.
 
 .. csv-table::
-   :header: "target", "limit", "measured, 1.1 (1.0)", "measured, 0.9 ns grade", "measured, power recovery", "measured, spare-cell base"
-   :widths: 17, 15, 18, 16, 17, 17
+   :header: "target", "limit", "measured, 1.1 (1.0)", "measured, 0.9 ns grade", "measured, power recovery", "measured, spare-cell base", "measured, 1.5"
+   :widths: 15, 13, 15, 14, 14, 15, 14
 
-   "core clock, tile (setup at SS)", "1.0 GHz", "+33.8 ps slack", "+33.4 ps slack at 1.11 GHz", "+32.2 ps slack", "+32.4 ps slack"
-   "core clock, top (setup at SS)", "1.0 GHz", "+53.4 ps slack", "+106.0 ps slack at 1.11 GHz", "+55.1 ps slack", "+54.6 ps slack"
-   "AXI clock, scan shift", "500 MHz, 100 MHz", "met in sign-off's slack check, both modes", "555.6 MHz and 100 MHz, met in both modes", "met in both modes", "met in both modes"
-   "hold at FF, tile / top", "10 ps uncertainty", "+7.1 ps / +4.2 ps slack", "+6.4 ps / +6.9 ps", "+6.2 ps / +5.9 ps", "+7.0 ps / +7.3 ps"
-   "flat timing across the hierarchy", "no negative slack", "setup +33.7 ps at SS, hold +4.1 ps at FF", "setup +33.2 ps at SS, hold +6.4 ps at FF", "setup +28.3 ps at SS, hold +5.9 ps at FF", "setup +32.3 ps at SS, hold +7.0 ps at FF"
-   "port budgets", "450 ps in, 400 ps out, 900 ps AXI", "sign-off's sdc and constrained checks pass", "the same times, sdc and constrained checks pass", "sdc and constrained checks pass", "sdc and constrained checks pass"
-   "insertion, tile", "350 ps", "178.7 ps", "170.9 ps", "220.8 ps", "208.7 ps"
-   "insertion, block / aclk", "595 ps / 714 ps", "388.8 ps / 361.9 ps", "381.7 ps / 360.2 ps", "434.7 ps / 401.5 ps", "421.3 ps / 400.0 ps"
-   "trunk to each tile clk pin", "245 ps", "201.2 to 218.0 ps", "201.7 to 219.9 ps", "201.3 to 221.5 ps", "201.5 to 220.4 ps"
-   "skew, tile / block", "80 ps / 100 ps", "10.5 ps / 34.4 ps (34.3 ps)", "8.6 ps / 33.8 ps", "13.5 ps / 44.6 ps", "10.7 ps / 39.8 ps"
-   "SLVT share, tile / top", "25%", "0% / 0.7%", "4.8% / 2.5%", "0% / 0.7%", "0% / 0.7%"
-   "tile utilization, aspect", "58%, 1.25:1", "57.3%, 1.252:1", "57.3%, 1.252:1 (the 1.1 outline)", "57.6%, 1.252:1 (the 1.1 outline)", "57.7% with the spares counted, 1.252:1 (the 1.3 outline)"
-   "channels between tiles", "12 um", "8.424 um (rows 8.64 um)", "8.424 um (rows 8.64 um)", "8.424 um (rows 8.64 um)", "8.424 um (rows 8.64 um)"
-   "static IR drop, tile / top", "1.2% / 1.8% (3% together)", "0.26% / 1.0%", "0.33% / 1.11%", "0.21% / 0.55%", "0.20% / 0.54%"
-   "tile views against the routed tile", "10 ps", "7.8 ps (SS), 5.1 ps (TT), 3.6 ps (FF)", "6.8 ps (SS), 4.6 ps (TT), 2.9 ps (FF)", "7.0 ps (SS), 4.4 ps (TT), 2.8 ps (FF)", "7.0 ps (SS), 4.4 ps (TT), 2.6 ps (FF)"
-   "chain outputs on their inputs' layer and offset", "every port", "99 of 99 on M4, 990 of 990 aligned at the top", "99 of 99 on M4, 990 of 990 aligned at the top", "99 of 99 on M4, 990 of 990 aligned at the top", "99 of 99 on M4, 990 of 990 aligned at the top"
-   "throughput", "25 cycles a crossing", "25", "25", "25", "25"
-   "first result word", "64 cycles", "61", "61 (54.9 ns)", "61", "61"
-   "size, tile / top", "about 27,000 / 12,000 cells (estimate)", "16,842 / 6,102 (16,895 / 6,078) synthesized at ``PAIRS_KEPT`` = 6", "17,016 / 6,087 synthesized", "16,505 / 6,061 synthesized", "16,505 / 6,060 synthesized at ``PAIRS_KEPT`` = 6 (sign-off's count), and 24 / 16 spare groups"
-   "hand-off set against sign-off", "2 ps", "worst setup and hold within 1.5 ps in both modes at every corner", "within 0.3 ps", "within 2.0 ps (timed in OpenSTA)", "within 1.5 ps (timed in OpenSTA)"
-   "sign-off, tile", "SIGNOFF PASS", "SIGNOFF PASS with the release bars, 29 checks (28)", "SIGNOFF PASS with the release bars, 29 checks", "SIGNOFF PASS with the release bars, 29 checks", "SIGNOFF PASS with the release bars, 29 checks"
-   "sign-off, top", "SIGNOFF PASS", "SIGNOFF PASS with the release bars, 31 checks (30)", "SIGNOFF PASS with the release bars, 31 checks", "SIGNOFF PASS with the release bars, 31 checks", "SIGNOFF PASS with the release bars, 31 checks"
-   "power at TT on the workload, tile / block", "7.84 mW / 97.17 mW (power recovery)", "8.711 mW / 107.97 mW", "9.742 mW / 120.71 mW", "4.804 mW / 61.055 mW", "4.698 mW / 59.810 mW"
+   "core clock, tile (setup at SS)", "1.0 GHz", "+33.8 ps slack", "+33.4 ps slack at 1.11 GHz", "+32.2 ps slack", "+32.4 ps slack", "+32.4 ps slack"
+   "core clock, top (setup at SS)", "1.0 GHz", "+53.4 ps slack", "+106.0 ps slack at 1.11 GHz", "+55.1 ps slack", "+54.6 ps slack", "+49.3 ps slack"
+   "AXI clock, scan shift", "500 MHz, 100 MHz", "met in sign-off's slack check, both modes", "555.6 MHz and 100 MHz, met in both modes", "met in both modes", "met in both modes", "met in both modes"
+   "hold at FF, tile / top", "10 ps uncertainty", "+7.1 ps / +4.2 ps slack", "+6.4 ps / +6.9 ps", "+6.2 ps / +5.9 ps", "+7.0 ps / +7.3 ps", "+7.0 ps / +7.3 ps"
+   "flat timing across the hierarchy", "no negative slack", "setup +33.7 ps at SS, hold +4.1 ps at FF", "setup +33.2 ps at SS, hold +6.4 ps at FF", "setup +28.3 ps at SS, hold +5.9 ps at FF", "setup +32.3 ps at SS, hold +7.0 ps at FF", "setup +32.3 ps at SS, hold +7.0 ps at FF"
+   "port budgets", "450 ps in, 400 ps out, 900 ps AXI", "sign-off's sdc and constrained checks pass", "the same times, sdc and constrained checks pass", "sdc and constrained checks pass", "sdc and constrained checks pass", "sdc and constrained checks pass"
+   "insertion, tile", "350 ps", "178.7 ps", "170.9 ps", "220.8 ps", "208.7 ps", "208.7 ps"
+   "insertion, block / aclk", "595 ps / 714 ps", "388.8 ps / 361.9 ps", "381.7 ps / 360.2 ps", "434.7 ps / 401.5 ps", "421.3 ps / 400.0 ps", "421.3 ps / 399.9 ps"
+   "trunk to each tile clk pin", "245 ps", "201.2 to 218.0 ps", "201.7 to 219.9 ps", "201.3 to 221.5 ps", "201.5 to 220.4 ps", "201.5 to 220.4 ps"
+   "skew, tile / block", "80 ps / 100 ps", "10.5 ps / 34.4 ps (34.3 ps)", "8.6 ps / 33.8 ps", "13.5 ps / 44.6 ps", "10.7 ps / 39.8 ps", "10.7 ps / 39.8 ps"
+   "SLVT share, tile / top", "25%", "0% / 0.7%", "4.8% / 2.5%", "0% / 0.7%", "0% / 0.7%", "0% / 0.7%"
+   "tile utilization, aspect", "58%, 1.25:1", "57.3%, 1.252:1", "57.3%, 1.252:1 (the 1.1 outline)", "57.6%, 1.252:1 (the 1.1 outline)", "57.7% with the spares counted, 1.252:1 (the 1.3 outline)", "57.7% with the spares counted, 1.252:1 (the 1.3 outline), no cell added, removed, moved or resized against 1.4"
+   "channels between tiles", "12 um", "8.424 um (rows 8.64 um)", "8.424 um (rows 8.64 um)", "8.424 um (rows 8.64 um)", "8.424 um (rows 8.64 um)", "8.424 um (rows 8.64 um)"
+   "static IR drop, tile / top", "1.2% / 1.8% (3% together)", "0.26% / 1.0%", "0.33% / 1.11%", "0.21% / 0.55%", "0.20% / 0.54%", "0.20% / 0.54%"
+   "tile views against the routed tile", "10 ps", "7.8 ps (SS), 5.1 ps (TT), 3.6 ps (FF)", "6.8 ps (SS), 4.6 ps (TT), 2.9 ps (FF)", "7.0 ps (SS), 4.4 ps (TT), 2.8 ps (FF)", "7.0 ps (SS), 4.4 ps (TT), 2.6 ps (FF)", "7.0 ps (SS), 4.4 ps (TT), 2.6 ps (FF)"
+   "chain outputs on their inputs' layer and offset", "every port", "99 of 99 on M4, 990 of 990 aligned at the top", "99 of 99 on M4, 990 of 990 aligned at the top", "99 of 99 on M4, 990 of 990 aligned at the top", "99 of 99 on M4, 990 of 990 aligned at the top", "99 of 99 on M4, 990 of 990 aligned at the top"
+   "throughput", "25 cycles a crossing", "25", "25", "25", "25", "25"
+   "first result word", "64 cycles", "61", "61 (54.9 ns)", "61", "61", "61"
+   "size, tile / top", "about 27,000 / 12,000 cells (estimate)", "16,842 / 6,102 (16,895 / 6,078) synthesized at ``PAIRS_KEPT`` = 6", "17,016 / 6,087 synthesized", "16,505 / 6,061 synthesized", "16,505 / 6,060 synthesized at ``PAIRS_KEPT`` = 6 (sign-off's count), and 24 / 16 spare groups", "16,478 / 6,069 synthesized from the patched RTL at ``PAIRS_KEPT`` = 6; the layouts are 1.4's with 4 and 11 spares used"
+   "hand-off set against sign-off", "2 ps", "worst setup and hold within 1.5 ps in both modes at every corner", "within 0.3 ps", "within 2.0 ps (timed in OpenSTA)", "within 1.5 ps (timed in OpenSTA)", "within 0.6 ps (timed in OpenSTA)"
+   "sign-off, tile", "SIGNOFF PASS", "SIGNOFF PASS with the release bars, 29 checks (28)", "SIGNOFF PASS with the release bars, 29 checks", "SIGNOFF PASS with the release bars, 29 checks", "SIGNOFF PASS with the release bars, 29 checks", "SIGNOFF PASS with the release bars, 29 checks"
+   "sign-off, top", "SIGNOFF PASS", "SIGNOFF PASS with the release bars, 31 checks (30)", "SIGNOFF PASS with the release bars, 31 checks", "SIGNOFF PASS with the release bars, 31 checks", "SIGNOFF PASS with the release bars, 31 checks", "SIGNOFF PASS with the release bars, 31 checks"
+   "power at TT on the workload, tile / block", "7.84 mW / 97.17 mW (power recovery)", "8.711 mW / 107.97 mW", "9.742 mW / 120.71 mW", "4.804 mW / 61.055 mW", "4.698 mW / 59.810 mW", "4.698 mW / 59.819 mW"

@@ -337,6 +337,17 @@ The records beside this file give the paths, the diagnosis and the fix.
      - 10,009 own placed, none added, moved or resized
      - 1,565.3
 
+   * - `release-1.6`_
+     - both, releases 1.0 to 1.4 and 1.6
+     - ``make release`` from an empty build folder at ``ec63491``, SIGNOFF PASS in all twelve configurations with the release bars
+     - +32.4 / +49.4 (1.6)
+     - 0
+     - +7.0 / +7.3 (FF, 1.6)
+     - 0
+     - 0 (stock-only markers aside)
+     - 18,194 tile / 10,009 top own placed (1.6, none added, moved or resized)
+     - 2,810.1 / 1,565.3 (1.6)
+
 .. _tile-synthesis-k: tile-synthesis-k.rst
 .. _tile-placed-1: tile-placed-1.rst
 .. _tile-routed-1: tile-routed-1.rst
@@ -366,3 +377,4 @@ The records beside this file give the paths, the diagnosis and the fix.
 .. _release-1.5-1: release-1.5-1.rst
 .. _release-1.5: release-1.5.rst
 .. _metal-handshake-1: metal-handshake-1.rst
+.. _release-1.6: release-1.6.rst
